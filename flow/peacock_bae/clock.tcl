@@ -4,11 +4,16 @@
 # again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
+# Short reach for every clock leaf, before the groups are balanced
+source $::env(LEVEL_DIR)/eco_lib.tcl
+set ::eco_prefix clock_
+eco_clock_reach 60 30 BUFx12f_ASAP7_75t_SL
+
 estimate_parasitics -placement
 source $::env(LEVEL_DIR)/balance_taps.tcl
 
 # Drive the slices' ring_clk pins by repeaters every 50 um along the row
-source $::env(LEVEL_DIR)/eco_lib.tcl
 set ::eco_prefix ring_
 eco_spine ring_clk_slices 50 BUFx12f_ASAP7_75t_SL
 estimate_parasitics -placement

@@ -230,21 +230,25 @@ for {set lane 0} {$lane < 8} {incr lane} {
   $pin connect $ring_slices
 }
 
-# Route the trunk with double spacing on M6 and M7. A double width broke
-# M6.W.3 (no even multiple of the minimum width on a vertical M6 wire), and
-# a wide M5 wire at the slices' pins broke RectOnly. Every routing layer
-# needs an entry: parasitic estimation stopped with a segmentation fault on
-# a trunk segment on a layer that the rule did not name.
+# Route the trunk at three times the minimum width and twice the spacing on
+# M6 and M7. A double width broke M6.W.3 at the wire ends (no even multiple
+# of the minimum width), and the minimum width alone doubles the trunk's
+# resistance against the double width that the routed tree was measured
+# with. A wide M5 wire at the slices' pins broke RectOnly, so M1 to M5 keep
+# the default. Every routing layer needs an entry: parasitic estimation
+# stopped with a segmentation fault on a trunk segment on a layer that the
+# rule did not name.
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [$layer getWidth]
   if {[$layer getName] in {M6 M7}} {
+    $layer_rule setWidth [expr {3 * [$layer getWidth]}]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
   } else {
+    $layer_rule setWidth [$layer getWidth]
     $layer_rule setSpacing [$layer getSpacing]
   }
 }

@@ -89,8 +89,10 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 # A margin of 10%: pins just under the limit here ended 8% over it after the
-# trial route.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# trial route. Wires are split at 90 um: single inverters that drove 100 um
+# of wire to the slices' beam bus pins along the trunk line passed here and
+# ended at 0.33 to 0.44 ns after detailed routing (17 pins at SS).
+repair_design -max_wire_length 90 -slew_margin 10 -cap_margin 10 -verbose
 read_sdc $::env(LEVEL_SDC)
 
 # Port registers: strong delay buffers, then balance against the mean again
@@ -107,8 +109,9 @@ foreach step {
 
 # Setup and hold on the global route. The margins cover the difference to
 # the detailed route: after a trial of this round routed afresh, setup stood
-# at -47.6 ps (+10.1 here) and hold at -22.4 ps FF (+15.0 here).
-repair_timing -setup -setup_margin 15 -verbose
+# at -47.6 ps (+10.1 here) and hold at -22.4 ps FF (+15.0 here); with a
+# setup margin of 15 ps, one logger memory read path ended at -19.1 ps.
+repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 20 -setup_margin 5 -max_buffer_percent 5 -verbose
 report_worst_slack -max
 report_worst_slack -min

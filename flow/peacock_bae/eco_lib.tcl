@@ -1,5 +1,5 @@
 # Peacock-BAE procedures of the closing ECO, sourced by eco_fix.tcl and by
-# the clock tree step. Names of new cells begin with ::eco_prefix.
+# the clock tree step (clock.tcl). Names of new cells begin with ::eco_prefix.
 
 set ::eco_prefix eco_
 
@@ -45,7 +45,7 @@ proc eco_repair_clock_slew {limit} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "" || [llength $sinks] < 4} {
+    if {$driver eq "" || [llength $sinks] < 2 || [eco_trunk_net $net]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -66,12 +66,123 @@ proc eco_repair_clock_slew {limit} {
       incr sum_y $y
     }
     set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets $name] -load_pins $pins \
+    set cell [[$driver getMaster] getName]
+    if {![regexp {^BUF} $cell]} {
+      set cell BUFx16f_ASAP7_75t_SL
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
       -location $location -buffer_name ${::eco_prefix}leaf_split_$split -net_name ${::eco_prefix}leaf_net
     incr split
   }
   utl::info FLW 60 "eco: split $split clock leaves with a sink edge over $limit ps"
 }
+
+# Clock nets that the rest of the flow keeps as they are: the trunk, its
+# taps and the local taps' input nets
+proc eco_trunk_net {net} {
+  return [expr {[$net isDoNotTouch] || [regexp {^clock_(trunk|tap_net|local_net)} [$net getName]]}]
+}
+
+# Give every clock leaf a short reach. The tree builder left single memory
+# clocks 100 to 173 um from their gates and a few leaves 80 to 140 um from
+# their drivers in the delay-line column, whose clock pins then saw edges of
+# 110 to 290 ps after routing. The sinks of each leaf whose farthest sink lies
+# more than reach um from its driver are grouped in squares of cluster um;
+# each group more than half a reach away gets a buffer at its centre, and a
+# buffer farther than a reach from the driver gets repeaters in between.
+proc eco_clock_reach {reach cluster cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF|DLL)} $master] || [string match fakeram* $master]} {
+        dict set leaves [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set buffers 0
+  set repeaters 0
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    if {[eco_trunk_net $net]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [eco_pin_xy $driver] driver_x driver_y
+    set far 0.0
+    set groups {}
+    foreach iterm $sinks {
+      lassign [eco_pin_xy $iterm] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      dict lappend groups "[expr {int(floor($x / $cluster))}] [expr {int(floor($y / $cluster))}]" [list $iterm $x $y]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    dict for {key members} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach member $members {
+        lassign $member iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach / 2.0} {
+        continue
+      }
+      # The group's buffer, then repeaters back towards the driver
+      set steps [expr {int(ceil($distance / $reach))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set fraction [expr {double($steps - $step + 1) / $steps}]
+        set at_x [expr {$driver_x + ($x - $driver_x) * $fraction}]
+        set at_y [expr {$driver_y + ($y - $driver_y) * $fraction}]
+        set buffer_name "${::eco_prefix}reach_[incr ::eco_reach_count]"
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+          -location [list $at_x $at_y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        # insert_buffer appends a number to the name that it is given
+        set added ""
+        foreach inst [$block getInsts] {
+          if {[string match "${buffer_name}*" [$inst getName]]} {
+            set added [$inst getName]
+          }
+        }
+        if {$added eq ""} {
+          utl::error FLW 58 "eco: buffer $buffer_name was not inserted"
+        }
+        set pins [get_pins "$added/A"]
+        if {$step == 1} {
+          incr buffers
+        } else {
+          incr repeaters
+        }
+      }
+    }
+  }
+  utl::info FLW 59 "eco: clock reach of $reach um: $buffers group buffers, $repeaters repeaters"
+}
+set ::eco_reach_count 0
 
 # Registers that a non-scan port reaches on one clock, through logic only.
 # The paths are traced in the database: the timer's fanout search stopped

@@ -23,7 +23,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells lane_slice -orient {R0 MY}
 add_pdn_connect -grid slices -layers {M5 M6}
 
-# SRAMs: their M4 pins join the M5 straps above them
+# SRAMs: their M4 pins join the M5 straps above them. The halo keeps the
+# core grid's vias off the memories' sides; above and below, it stays inside
+# the rows' own 1.08 um keep-out, since a halo of 2 um left the rails of the
+# nearest rows without vias over 20 um and a clock buffer there at 1.66%
+# drop.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -halo {2.0 0.5 2.0 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}
