@@ -63,7 +63,7 @@ inputs.lane_slice.place := flow/lane_slice/scan_chains.tcl
 inputs.lane_slice.cts := flow/lane_slice/clock.tcl
 inputs.peacock_bae.place := flow/peacock_bae/lift.tcl flow/peacock_bae/scan_chains.tcl
 inputs.peacock_bae.cts := flow/peacock_bae/clock_tree.tcl flow/peacock_bae/clock.tcl flow/peacock_bae/balance_taps.tcl \
-	flow/peacock_bae/tree_report.tcl
+	flow/peacock_bae/tree_report.tcl flow/peacock_bae/eco_lib.tcl
 
 # Digest chains
 digest.lane_slice.synth := $(call digest,,$(inputs.lane_slice.synth))
@@ -286,7 +286,10 @@ lane_slice.views peacock_bae.views: %.views:
 views: lane_slice.views peacock_bae.views
 
 # Whole sign-off of both levels from the sources, then the project's own
-# figures. The top's run reads the slice's report from its --out folder.
+# figures, scan shift of both levels, the four-state reset run and idle
+# power of both levels. The top's run reads the slice's report from its
+# --out folder. The target fails unless both levels pass and every project
+# check after the figures passes; the figures' own misses are in their logs.
 .PHONY: signoff
 signoff: lane_slice.finish
 	mkdir -p $(BUILD)/signoff
@@ -294,9 +297,16 @@ signoff: lane_slice.finish
 	$(MAKE) --no-print-directory peacock_bae.eco_fix
 	signoff run signoff/peacock_bae.toml --out $(BUILD)/signoff/peacock_bae -j 8 | tee $(BUILD)/signoff/peacock_bae.log || true
 	$(MAKE) --no-print-directory -k figures || true
+	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
+	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae"; do \
+	  log=$(BUILD)/signoff/$$(echo $$check | tr ' =' '__').log; \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check ($$log)"; fi; \
+	done | tee $(BUILD)/signoff/project_checks.txt
 	tail -n1 $(BUILD)/signoff/lane_slice.log $(BUILD)/signoff/peacock_bae.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/lane_slice.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/peacock_bae.log
+	! grep -q "^FAIL" $(BUILD)/signoff/project_checks.txt
 
 # Scan shift and four-state reset simulations
 include scripts/scan_shift/scan_shift.mk
