@@ -161,11 +161,38 @@ Causes:
   trunk and tap buffers draw their current.
 * clocks: the ECO's clock slew repair stopped on a trunk net (RSZ-3006),
   which the flow keeps out of repair, so 23 leaf pins keep slow edges.
-* skew: with routed wires the slices' pins arrive at 320 to 336 ps (late,
-  with the derate; taps within 15.4 ps), their flops at 542 to 583 ps, and
-  the top's registers at 436 to 537 ps. The top's registers were balanced
-  at placement, where the trunk was estimated at 240 ps to the pins. They
-  must be balanced again on the routed trunk, in the ECO.
+* skew: the first figures-clock run read the database before the nets were
+  renamed, so 13 trunk nets had partial parasitics, and it gave 146.7 ps
+  (top registers 436.2 to 536.5 ps). Run again on the renamed database with
+  sign-off's SS parasitics, the slices' pins arrive at 323.2 to 340.7 ps,
+  their flops at 545.1 to 588.0 ps, and the top's registers at 498.8 to
+  590.0 ps: insertion 590.0 ps and skew 91.1 ps, both within their limits.
+  The latest registers are the delay-line column's write registers (548.9 to
+  590.0 ps), on leaves that reach 80 to 140 um from their buffers.
+
+Measured by group on the renamed database (first and last arrival of the
+group, registers, root of the group)::
+
+    498.8   560.4   682 u_combiner_gate.u_icg_region7
+    501.2   534.8  1164 u_combiner_gate.u_icg
+    513.4   548.9   617 clock_local_6
+    548.9   590.0   136 g_delay_line[0].u_delay_line.u_write_gate.u_icg
+    557.8   580.8   136 g_delay_line[1].u_delay_line.u_write_gate.u_icg
+    559.9   582.0   136 g_delay_line[2].u_delay_line.u_write_gate.u_icg
+
+Reading the routed database also showed the causes of the clock slew and
+IR misses:
+
+* The tree builder moved the local tap of region 7 from the strip to the
+  centre of its sinks in the delay-line column (813.9, 85.9), and left the
+  three delay-line memories' gated clocks (one sink each) 100 to 173 um from
+  their gates. Their clock pins see 152 to 293 ps at TT. Sign-off's clock
+  slew check does not count the memories' pins; the 23 pins it counts are
+  flops on leaves of the same column.
+* The VDD hot spot sits on the row just below a logger memory. The memory
+  grid's halo of 2 um removed the core grid's via stacks over that row's
+  rails for 20 um, so the buffers there draw their current along 10 um of
+  M2 rail.
 
 .. list-table:: Clock, before and after
    :header-rows: 1
@@ -175,14 +202,17 @@ Causes:
      - eco_fix_2 (H-tree)
    * - core_clk insertion, slices and top
      - 692 to 996 ps
-     - 436 to 583 ps
+     - 498.8 to 590.0 ps
    * - core_clk skew, slices and top
      - 304 ps
-     - 146.7 ps
+     - 91.1 ps
    * - slice pins
      - 455 to 540 ps (placement)
-     - 320 to 336 ps
+     - 323.2 to 340.7 ps
    * - hold buffers (tree step)
      - 7,118
      - 6,166
 
+The eco_fix_2 column of this table comes from figures-clock on the renamed
+database with sign-off's SS parasitics of that database (the ``--only``
+run above).
