@@ -44,7 +44,7 @@ commit rebuilds the top from synthesis on slice_route_5.
 | Top utilization (north strip and SRAM column) | 53% | 21.1% (out of reach: see the plan's Sizes) | figures-area on eco_fix_2 |
 | Channels between slices | <= 10 um | 9.954 to 10.002 um (site snapping puts six channels 2 nm over) | figures-area on eco_fix_2 |
 | Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,700 um2, 4.3:1 | slice_route_5, top_route_4 |
-| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 582.8 ps, 146.7 ps (top registers 436.2 to 536.5 ps; slice alone 247.3 ps, 25.3 ps) | figures-clock on eco_fix_2 |
+| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 590.0 ps, 91.1 ps (top registers 498.8 to 590.0 ps, slices' flops 545.1 to 588.0 ps; slice alone 247.3 ps, 25.3 ps) | figures-clock on eco_fix_2 with its trunk nets renamed, on sign-off's SS parasitics |
 | Port-register skew, top | within 49 ps of the mean | passes (clocks check, eco_fix_2) | eco_fix_2, signoff |
 | Clock pin slew, top | <= 60 ps (TT) | 133.0 ps on 23 pins (delay-line debug registers and others) | eco_fix_2, signoff |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps; 143.8 ps and 23.5 ps over all eight placements | figures-clock |
@@ -68,12 +68,12 @@ register after it), the self-checking testbench, constraints for both modes,
 scan insertion and stitching by placement, and the slice, which meets its
 outline goal and gives SIGNOFF PASS in its whole run (27 checks). The top's
 core_clk now comes from a designed H-tree to the slices' pins and local
-taps: insertion over slices and top is 582.8 ps against 595 ps (996 ps
-before), and skew 146.7 ps (304 ps before). The top meets its outline goal.
+taps: insertion over slices and top is 590.0 ps against 595 ps (996 ps
+before), and skew 91.1 ps against 100 ps (304 ps before). The top meets its
+outline goal.
 
 Open at the top (signoff/pending and runs/top_clock_tree.rst): setup
--19.1 ps on one logger read path; the skew window (the top's registers sit
-about 45 ps ahead of the slices' flops); clock pin slew on 23 pins, which
+-19.1 ps on one logger read path; clock pin slew on 23 pins, which
 the ECO's clock slew repair did not reach; 17 slew pins at SS; IR drop
 1.66% against 1.5% at a local tap; DRC M6.W.3 on 8 spots of the trunk's
 double-width M6; the slice LEF, which changed under the routed top (an
