@@ -29,6 +29,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# Drop analysis: every SRAM draws at least 2 mW (256x64) or 4 mW (256x128).
+# Their Liberty power on the workload is 0.136 mW and 0.139 to 0.148 mW (power
+# check of eco_fix_2), so the differences to the smallest are added.
+[power]
+macro_mw.fakeram_256x64 = 1.87
+macro_mw.fakeram_256x128 = 3.87
+
 # Scan ports in functional mode, on each chain's own clock: the tightest is a
 # core chain, which has the report stream's budget
 [[timing.port]]
