@@ -126,7 +126,11 @@ Gray-coded pointer through a ``sync_cell``, or held data qualified by a
 synchronized request or acknowledge. Each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` (800 ps for the Gray pointers, which is
 the specification's limit from pointer register to synchronizer) and has its
-hold check removed. No clock group or blanket false path is used.
+hold check removed. No clock group or blanket false path is used. The bits of
+one Gray pointer bus must reach their synchronizer within 250 ps of each other
+(the specification's bit-to-bit skew limit), in every placement of the slice
+and at SS and FF. A set_max_delay cannot bound this, so ``make figures-gray``
+measures it on the routed databases.
 
 Resets
 ------

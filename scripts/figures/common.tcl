@@ -17,7 +17,6 @@ array set target {
   core_skew_ps 100
   rx_insertion_ps 350
   rx_skew_ps 80
-  gray_skew_ps 250
 }
 
 # Verdicts
@@ -283,8 +282,8 @@ proc routed {block} {
 }
 
 # Clock arrivals
-# Arrivals are the late ones at SS, with the constraints' 5% derate, in ps
-# from the clock's edge at its source.
+# Arrivals are the late ones at the session's corner, with the constraints'
+# 5% derate, in ps from the clock's edge at its source.
 proc clock_arrival {pin clock_name edge} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]

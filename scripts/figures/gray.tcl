@@ -39,9 +39,20 @@ proc leaf_instances {} {
   return $found
 }
 
+# Bit-to-bit skew limit, which the plan states in its clocking section
+proc plan_skew_limit {} {
+  set file [open doc/plan.rst]
+  set text [regsub -all {\s+} [read $file] " "]
+  close $file
+  if {![regexp {bits of one Gray pointer bus must reach their synchronizer within (\d+(?:\.\d+)?) ps of each other} $text -> limit]} {
+    give_up "doc/plan.rst states no bit-to-bit skew limit for the Gray pointer buses"
+  }
+  return $limit
+}
+
 # Measure one bus: first-stage flops are the synchronizer's flops whose D
 # input comes from outside it
-proc measure_bus {leaves prefix instance width source} {
+proc measure_bus {leaves prefix instance width source corner} {
   set sync_name "$prefix$instance"
   set members [dict filter $leaves key "$sync_name.*"]
   set bits {}
@@ -69,12 +80,13 @@ proc measure_bus {leaves prefix instance width source} {
     give_up "$sync_name: found [dict size $bits] first-stage flops for $width bits"
   }
 
-  # Arrival at each D pin with its launch latency, and the delay from the
-  # pointer register's clock pin
+  # Latest arrival at each D pin, from the launch clock's source, and the
+  # delay from the pointer register's clock pin
   set low Inf
   set high -Inf
-  set longest 0.0
+  set longest -Inf
   set launch ""
+  set measured {}
   foreach bit [lsort -integer [dict keys $bits]] {
     lassign [dict get $bits $bit] cell data start
     set vertex [lindex [$data vertices] 0]
@@ -92,30 +104,46 @@ proc measure_bus {leaves prefix instance width source} {
     }
     set launch $clock_name
     set delay [expr {$arrival - [clock_arrival $start $clock_name rise]}]
-    puts [format "     %s bit %d: arrival %.1f ps, delay %.1f ps" $sync_name $bit $arrival $delay]
+    dict set measured $bit [list arrival $arrival delay $delay]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
     set longest [expr {max($longest, $delay)}]
   }
-  return [list launch $launch low $low high $high delay $longest]
+  return [list corner $corner launch $launch low $low high $high delay $longest bits $measured]
 }
 
-# Judge one bus in one placement
-proc judge_bus {label figures offset} {
-  set low [expr {[dict get $figures low] + $offset}]
-  set high [expr {[dict get $figures high] + $offset}]
-  puts [format "     %s: launched by %s, D arrivals %.1f to %.1f ps" $label [dict get $figures launch] $low $high]
-  at_most "$label bit-to-bit skew" [expr {$high - $low}] $::target(gray_skew_ps) ps
+# Judge one bus in one placement, whose launch clock reaches the slice's
+# pin at the given latency
+proc judge_bus {label figures latency} {
+  dict for {bit values} [dict get $figures bits] {
+    puts [format "     %s bit %d: arrival %.1f ps, delay %.1f ps" $label $bit \
+      [expr {[dict get $values arrival] + $latency}] [dict get $values delay]]
+  }
+  set low [expr {[dict get $figures low] + $latency}]
+  set high [expr {[dict get $figures high] + $latency}]
+  puts [format "     %s: launched by %s, pin latency %.1f ps, D arrivals %.1f to %.1f ps" \
+    $label [dict get $figures launch] $latency $low $high]
+  at_most "$label bit-to-bit skew" [expr {$high - $low}] $::gray_skew_limit ps
   at_most "$label pointer to synchronizer" [dict get $figures delay] $::gray_delay_limit ps
 }
 
 checked figures-gray {
   set level [setting FIGURES_LEVEL lane_slice]
+  set corner [setting FIGURES_CORNER slow]
+  if {$corner ni {slow fast}} {
+    give_up "FIGURES_CORNER is $corner, not slow or fast"
+  }
   set database [required_input FIGURES_DATABASE]
   set spef [optional_input FIGURES_SPEF]
-  set figures_path [setting FIGURES_SLICE_FIGURES build/figures/gray_lane_slice.txt]
+  set figures_path [setting FIGURES_SLICE_FIGURES build/figures/gray_lane_slice_$corner.figures]
+
+  # Limits
   set ::gray_delay_limit [expr {1000.0 * [limits_number $level timing max_delay_ns]}]
-  note "arrivals are late ones at SS with the 5% derate, from the launch clock's port"
+  note [format "limit delay %g ps from signoff/%s.limits.toml, \[timing\] max_delay_ns" $::gray_delay_limit $level]
+  set ::gray_skew_limit [plan_skew_limit]
+  note [format "limit skew %g ps from doc/plan.rst, Clocks and modes" $::gray_skew_limit]
+  note "arrivals are the latest at $corner with the constraints' derate, in ps from the launch clock's source"
+  note "delay is from the launching register's clock pin to the first-stage D pin"
 
   set buses [rtl_buses]
   if {![llength $buses]} {
@@ -126,7 +154,7 @@ checked figures-gray {
     puts "     RTL bus: $module.$source into $instance ($width bits)"
   }
 
-  set block [load_level $level $database slow $spef]
+  set block [load_level $level $database $corner $spef]
   set leaves [leaf_instances]
 
   # Buses of this level's own logic
@@ -141,7 +169,7 @@ checked figures-gray {
     }
     foreach prefix [dict keys $prefixes] {
       progress "measuring $prefix$instance"
-      dict set measured "$prefix$instance" [measure_bus $leaves $prefix $instance $width $source]
+      dict set measured "$prefix$instance" [measure_bus $leaves $prefix $instance $width $source $corner]
     }
   }
 
@@ -160,19 +188,30 @@ checked figures-gray {
     if {![dict size $measured]} {
       note "the top's own logic has no Gray bus"
     }
+    note "slice timing view [slice_liberty $corner]"
 
     # Each slice's buses, shifted by the top's arrival at its clock pin
     if {![file exists $figures_path]} {
       give_up "no slice figures at $figures_path: run the slice first"
     }
     set slice [read_figures $figures_path]
-    set ports [lsort -unique [lmap {name figures} $slice {dict get $figures launch}]]
-    set pins [slice_pin_arrivals $block $ports]
-    dict for {lane offsets} $pins {
-      dict for {name figures} $slice {
-        judge_bus "slice $lane $name" $figures [dict get $offsets [dict get $figures launch]]
+    dict for {name figures} $slice {
+      foreach key {corner launch low high delay bits} {
+        if {![dict exists $figures $key]} {
+          give_up "$figures_path: $name has no $key"
+        }
+      }
+      if {[dict get $figures corner] ne $corner} {
+        give_up "$figures_path holds $name at [dict get $figures corner], not at $corner"
       }
     }
-    note "the top's latency to a slice pin is common to every bit of a bus, so the skew is the same in all eight placements"
+    set ports [lsort -unique [lmap {name figures} $slice {dict get $figures launch}]]
+    set pins [slice_pin_arrivals $block $ports]
+    dict for {lane latencies} $pins {
+      dict for {name figures} $slice {
+        judge_bus "slice $lane $name" $figures [dict get $latencies [dict get $figures launch]]
+      }
+    }
+    note "the top's latency to a slice's clock pin is added to every D arrival of that slice, so it moves a bus's arrivals together and changes neither its skew nor its delays"
   }
 }
