@@ -6,11 +6,15 @@ FIGURES_OUT ?= $(BUILD)/figures
 FIGURES_THREADS ?= $(NUM_CORES)
 figures_openroad = openroad -exit -no_init -no_splash -threads $(FIGURES_THREADS)
 figures_sta = sta -no_init -no_splash -exit -threads $(FIGURES_THREADS)
-figures_slice_db = $(call results,lane_slice)/$(FIGURES_STAGE).odb
-figures_top_db = $(firstword $(wildcard $(fix_results)/$(FIGURES_STAGE).odb) $(call results,peacock_bae)/$(FIGURES_STAGE).odb)
+FIGURES_SLICE_DB ?= $(call results,lane_slice)/$(FIGURES_STAGE).odb
+FIGURES_TOP_DB ?= $(firstword $(wildcard $(fix_results)/$(FIGURES_STAGE).odb) $(call results,peacock_bae)/$(FIGURES_STAGE).odb)
+FIGURES_SLICE_VIEWS ?= $(slice_views)
+figures_slice_db = $(FIGURES_SLICE_DB)
+figures_top_db = $(FIGURES_TOP_DB)
 
 # Parasitics for the clock and Gray figures: a SPEF of the same database when
-# given, else extraction of a routed database, else the placement estimate
+# given, else extraction of a routed database, else the placement estimate.
+# CORNER in a path stands for SS or FF, as for flat timing below.
 FIGURES_SLICE_SPEF ?=
 FIGURES_TOP_SPEF ?=
 
@@ -24,7 +28,7 @@ FLAT_SLICE_SPEF ?= $(FLAT_SLICE_OUT)/parasitics/CORNER.spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_OUT)/parasitics/CORNER.spef
 FLAT_EXTRA_SDC ?= scripts/figures/flat_crossings.sdc
 
-.PHONY: figures figures-area figures-clock figures-gray figures-flat figures-estimate figures-flat-estimated
+.PHONY: figures figures-area figures-clock figures-gray figures-gray-report figures-flat figures-estimate figures-flat-estimated
 figures: figures-area figures-clock figures-gray figures-flat
 
 figures-area:
@@ -39,11 +43,11 @@ define figures_two_levels
 	mkdir -p $(FIGURES_OUT)
 	rm -f $(FIGURES_OUT)/$(2)
 	status=0; \
-	FIGURES_LEVEL=lane_slice FIGURES_DATABASE=$(figures_slice_db) FIGURES_SPEF=$(FIGURES_SLICE_SPEF) \
-	  FIGURES_SLICE_FIGURES=$(FIGURES_OUT)/$(2) FIGURES_SCRATCH=$(FIGURES_OUT) \
+	FIGURES_LEVEL=lane_slice FIGURES_DATABASE=$(figures_slice_db) FIGURES_SPEF=$(subst CORNER,SS,$(FIGURES_SLICE_SPEF)) \
+	  FIGURES_SLICE_FIGURES=$(FIGURES_OUT)/$(2) FIGURES_SCRATCH=$(FIGURES_OUT) FIGURES_SLICE_VIEWS=$(FIGURES_SLICE_VIEWS) \
 	  $(figures_openroad) scripts/figures/$(1).tcl 2>&1 | tee $(FIGURES_OUT)/$(1)_lane_slice.txt || status=1; \
-	FIGURES_LEVEL=peacock_bae FIGURES_DATABASE=$(figures_top_db) FIGURES_SPEF=$(FIGURES_TOP_SPEF) \
-	  FIGURES_SLICE_FIGURES=$(FIGURES_OUT)/$(2) FIGURES_SCRATCH=$(FIGURES_OUT) \
+	FIGURES_LEVEL=peacock_bae FIGURES_DATABASE=$(figures_top_db) FIGURES_SPEF=$(subst CORNER,SS,$(FIGURES_TOP_SPEF)) \
+	  FIGURES_SLICE_FIGURES=$(FIGURES_OUT)/$(2) FIGURES_SCRATCH=$(FIGURES_OUT) FIGURES_SLICE_VIEWS=$(FIGURES_SLICE_VIEWS) \
 	  $(figures_openroad) scripts/figures/$(1).tcl 2>&1 | tee $(FIGURES_OUT)/$(1)_peacock_bae.txt || status=1; \
 	exit $$status
 endef
@@ -51,8 +55,47 @@ endef
 figures-clock:
 	$(call figures_two_levels,clock,clock_lane_slice.figures)
 
+# Gray pointer buses: a slice and a top session at each corner, one corner
+# a session because the timer mixes the delays of several loaded corners.
+# The report names the runs that built the databases when given.
+FIGURES_GRAY_CORNERS ?= slow fast
+FIGURES_GRAY_REPORT ?= $(FIGURES_OUT)/gray_skew.rst
+FIGURES_SLICE_RUN ?=
+FIGURES_TOP_RUN ?=
+
+# Arguments: output folder, corners, slice SPEF, top SPEF, report
+define figures_gray
+	mkdir -p $(1)
+	rm -f $(1)/gray_commit.txt $(1)/gray_*_*.txt $(1)/gray_lane_slice_*.figures
+	echo "$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain -- scripts/figures doc/plan.rst signoff)" \
+	  || echo ' with uncommitted changes')" > $(1)/gray_commit.txt
+	status=0; \
+	for corner in $(2); do \
+	  case $$corner in slow) spef=SS;; fast) spef=FF;; *) echo "unknown corner $$corner"; exit 1;; esac; \
+	  echo "-- figures-gray at $$spef"; \
+	  FIGURES_LEVEL=lane_slice FIGURES_CORNER=$$corner FIGURES_DATABASE=$(FIGURES_SLICE_DB) \
+	    FIGURES_SPEF=$(subst CORNER,$$spef,$(3)) FIGURES_SLICE_FIGURES=$(1)/gray_lane_slice_$$corner.figures \
+	    FIGURES_SCRATCH=$(1) FIGURES_SLICE_VIEWS=$(FIGURES_SLICE_VIEWS) \
+	    $(figures_openroad) scripts/figures/gray.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' \
+	    | tee $(1)/gray_lane_slice_$$corner.txt || status=1; \
+	  FIGURES_LEVEL=peacock_bae FIGURES_CORNER=$$corner FIGURES_DATABASE=$(FIGURES_TOP_DB) \
+	    FIGURES_SPEF=$(subst CORNER,$$spef,$(4)) FIGURES_SLICE_FIGURES=$(1)/gray_lane_slice_$$corner.figures \
+	    FIGURES_SCRATCH=$(1) FIGURES_SLICE_VIEWS=$(FIGURES_SLICE_VIEWS) \
+	    $(figures_openroad) scripts/figures/gray.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' \
+	    | tee $(1)/gray_peacock_bae_$$corner.txt || status=1; \
+	done; \
+	python3 scripts/figures/gray_report.py --folder $(1) --corners "$(2)" --output $(5) \
+	  --slice-run "$(FIGURES_SLICE_RUN)" --top-run "$(FIGURES_TOP_RUN)" || status=1; \
+	exit $$status
+endef
+
 figures-gray:
-	$(call figures_two_levels,gray,gray_lane_slice.figures)
+	$(call figures_gray,$(FIGURES_OUT),$(FIGURES_GRAY_CORNERS),$(FIGURES_SLICE_SPEF),$(FIGURES_TOP_SPEF),$(FIGURES_GRAY_REPORT))
+
+# The report again from the logs, without timing
+figures-gray-report:
+	python3 scripts/figures/gray_report.py --folder $(FIGURES_OUT) --corners "$(FIGURES_GRAY_CORNERS)" \
+	  --output $(FIGURES_GRAY_REPORT) --slice-run "$(FIGURES_SLICE_RUN)" --top-run "$(FIGURES_TOP_RUN)"
 
 # One sta session for each mode and corner, all of them run.
 # Arguments: top netlist, slice netlist, top SPEF, slice SPEF.
@@ -125,12 +168,28 @@ figures-clock-fault:
 	$(call plant,clock)
 	$(call figures_expect_failure,figures-clock-fault,$(fault_clock_check),$(fault_dir)/clock.txt,^FAIL slice core_clk)
 
-# One write pointer synchronizer flop moved 400 um away
-fault_gray_check = FIGURES_DATABASE=$(fault_dir)/gray.odb FIGURES_SLICE_FIGURES=$(fault_dir)/gray.figures \
-	$(figures_openroad) scripts/figures/gray.tcl
+# One bit of the write pointer with a thousand times its wire capacitance,
+# in a copy of the slow slice parasitics, timed at SS on the same databases
+# as figures-gray. The bit then arrives about 450 ps after the others while
+# its delay stays under the limit, so the skew must fail on that bus in the
+# slice alone, in every placement and in the report, and nothing else may.
+fault_gray_net = u_elastic_buffer.u_write_gray_sync.d[3]
+fault_gray_spef = $(subst CORNER,SS,$(or $(FIGURES_SLICE_SPEF),$(FLAT_SLICE_SPEF)))
+fault_gray_check = $(MAKE) --no-print-directory figures-gray FIGURES_OUT=$(fault_dir)/gray FIGURES_GRAY_CORNERS=slow \
+	FIGURES_SLICE_SPEF=$(fault_dir)/gray_SS.spef FIGURES_GRAY_REPORT=$(fault_dir)/gray/gray_skew.rst
 figures-gray-fault:
-	$(call plant,gray)
-	$(call figures_expect_failure,figures-gray-fault,$(fault_gray_check),$(fault_dir)/gray.txt,^FAIL slice u_elastic_buffer.u_write_gray_sync bit-to-bit skew)
+	mkdir -p $(fault_dir)
+	FAULT_KIND=gray FAULT_NET='$(fault_gray_net)' FAULT_SPEF=$(fault_gray_spef) FAULT_OUTPUT=$(fault_dir)/gray_SS.spef \
+	  $(figures_openroad) scripts/figures/plant_fault.tcl
+	if $(fault_gray_check) > $(fault_dir)/gray.txt 2>&1; then \
+	  cat $(fault_dir)/gray.txt; echo "figures-gray-fault: the check passed a bad input"; exit 1; \
+	fi
+	grep '^FAIL\|^gray_report' $(fault_dir)/gray.txt
+	grep -q '^FAIL slice u_elastic_buffer.u_write_gray_sync bit-to-bit skew' $(fault_dir)/gray.txt
+	test $$(grep -c '^FAIL slice [0-7] u_elastic_buffer.u_write_gray_sync bit-to-bit skew' $(fault_dir)/gray.txt) -eq 8
+	test $$(grep -c '^FAIL' $(fault_dir)/gray.txt) -eq 9
+	test $$(grep -c '^``write_gray_q`` .* FAIL skew$$' $(fault_dir)/gray/gray_skew.rst) -eq 9
+	echo "figures-gray-fault: failed on the planted fault, and only there, as it must"
 
 # Every capacitance of the slow slice parasitics multiplied by 20, timed in
 # shift mode, where setup has margin at 100 MHz, so that a setup failure
