@@ -139,9 +139,9 @@ checked figures-gray {
 
   # Limits
   set ::gray_delay_limit [expr {1000.0 * [limits_number $level timing max_delay_ns]}]
-  note [format "limit delay %g ps from signoff/%s.limits.toml, \[timing\] max_delay_ns" $::gray_delay_limit $level]
+  note [format "limit delay %g ps from \[timing\] max_delay_ns in signoff/%s.limits.toml" $::gray_delay_limit $level]
   set ::gray_skew_limit [plan_skew_limit]
-  note [format "limit skew %g ps from doc/plan.rst, Clocks and modes" $::gray_skew_limit]
+  note [format "limit skew %g ps from the Peacock-BAE design plan, Clocks and modes" $::gray_skew_limit]
   note "arrivals are the latest at $corner with the constraints' derate, in ps from the launch clock's source"
   note "delay is from the launching register's clock pin to the first-stage D pin"
 
