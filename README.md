@@ -48,7 +48,7 @@ commit rebuilds the top from synthesis on slice_route_5.
 | Port-register skew, top | within 49 ps of the mean | passes (clocks check, eco_fix_2) | eco_fix_2, signoff |
 | Clock pin slew, top | <= 60 ps (TT) | 133.0 ps on 23 pins (delay-line debug registers and others) | eco_fix_2, signoff |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps; 143.8 ps and 23.5 ps over all eight placements | figures-clock |
-| Gray pointer buses | <= 800 ps to the synchronizer | write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps) | figures-gray on slice_route_5 |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps) | figures-gray on slice_route_5 and eco_fix_2 (Gray pointer skew record in runs) |
 | SLVT share | <= 25% of cells | slice 13.0%, top 5.9%, all 12.3% | figures-area on eco_fix_2 |
 | Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.66% (VDD) at a local tap's clock buffer, VSS passes | slice_route_5, eco_fix_2, signoff |
 | Power on the workload (TT) | | slice 15.69 mW; top with its slices 142.68 mW | signoff |
