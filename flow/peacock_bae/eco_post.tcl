@@ -1,0 +1,91 @@
+# Peacock-BAE timing ECO on the routed top
+
+source $::env(LEVEL_DIR)/eco_lib.tcl
+set ::eco_prefix post_
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set block [ord::get_db_block]
+source $::env(LEVEL_DIR)/fastroute.tcl
+
+# Extract the routed wires once and read them at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/6_eco_start.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Note where every cell stands, so that only the nets of new, moved or
+# resized cells lose their wires
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair slew, clock edges, setup and hold on the extracted wires
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length 90 -slew_margin 10 -cap_margin 10 -verbose
+read_sdc $::env(LEVEL_SDC)
+if {[catch {eco_repair_clock_slew 55} message]} {
+  utl::warn FLW 76 "eco: eco_repair_clock_slew stopped: $message"
+}
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize only the new and resized cells: the rest stay where they were
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net that touches a new, moved or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
+
+# Route the changed nets again
+global_route -end_incremental -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_post_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
