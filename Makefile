@@ -216,23 +216,28 @@ check-floorplan-fault: lane_slice.place
 # RTL freeze) and the flow run
 # side by side (4 threads for each signoff run, NUM_CORES for the flow)
 .PHONY: ci ci-function-slice ci-function-top ci-flow
+# The top's mutants take longest, so its function checks get the most
+# threads; the flow's stages need few beside them.
+CI_SLICE_JOBS ?= 3
+CI_TOP_JOBS ?= 8
+CI_FLOW_CORES ?= 4
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow
 	@cat $(BUILD)/lane_slice/runtimes.txt $(BUILD)/peacock_bae/runtimes.txt
 	@echo "ci: 3 passed, 0 failed"
 
 ci-function-slice:
-	signoff run signoff/lane_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_slice -j 4
+	signoff run signoff/lane_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_slice -j $(CI_SLICE_JOBS)
 
 ci-function-top:
-	signoff run signoff/peacock_bae.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_peacock_bae -j 4
+	signoff run signoff/peacock_bae.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_peacock_bae -j $(CI_TOP_JOBS)
 
 ci-flow:
-	$(MAKE) --no-print-directory lane_slice.place
+	$(MAKE) --no-print-directory lane_slice.place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/lane_slice.toml --early $(slice_placed) --out $(BUILD)/signoff/ci_lane_slice_early
 	$(call check_floorplan,lane_slice,$(slice_placed))
-	$(MAKE) --no-print-directory check-floorplan-fault
-	$(MAKE) --no-print-directory peacock_bae.floorplan SLICE_VIEWS_FROM=place
+	$(MAKE) --no-print-directory check-floorplan-fault NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory peacock_bae.floorplan SLICE_VIEWS_FROM=place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/peacock_bae.toml --early $(top_netlist) --out $(BUILD)/signoff/ci_peacock_bae_early
 	$(call check_floorplan,peacock_bae,$(top_floorplan))
 
