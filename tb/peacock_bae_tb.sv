@@ -168,6 +168,13 @@ module peacock_bae_tb;
   longint   clock_base_index [LANES];
   longint   word_index [LANES];
   logic     bit_history [LANES][HISTORY];
+
+  // Time at which each ADC instant has wholly reached a lane's port, for the fill estimate
+  localparam int ARRIVALS = 8192;
+  longint   word_last_bit [LANES];
+  longint   arrival_high [LANES];
+  longint   arrival_sample [LANES][ARRIVALS];
+  real      arrival_time [LANES][ARRIVALS];
   int       data_source = SOURCE_ZERO;
   longint   case_start = 0;
   int       case_length = 0;
@@ -240,6 +247,7 @@ module peacock_bae_tb;
   real         last_report_time = 0.0;
   int          last_report_seen = 0;
   logic [15:0] value_array [LANES];
+  logic [15:0] overflow_counts [LANES];
   int          window_opened = 0;
   int          window_closed = 0;
 
@@ -428,7 +436,38 @@ module peacock_bae_tb;
     first = word_index[lane] * 20 + word_offset(lane) - lane_delay[lane];
     for (int j = 0; j < 20; j++)
       word[j] = line_bit(lane, first + j);
+    word_last_bit[lane] = first + 19;
     return word;
+  endfunction
+
+  // Note the instants whose last bit the receiver takes at this edge. A longer line delay sends
+  // bits again, and those instants are noted again when they arrive once more.
+  function automatic void note_arrivals(input int lane);
+    longint newest;
+    longint first;
+    if (word_last_bit[lane] < 29)
+      return;
+    newest = (word_last_bit[lane] - 29) / 30;
+    first = arrival_high[lane] + 1;
+    if (first < newest - ARRIVALS + 1)
+      first = newest - ARRIVALS + 1;
+    for (longint g = first; g <= newest; g++) begin
+      arrival_sample[lane][int'(g % ARRIVALS)] = g;
+      arrival_time[lane][int'(g % ARRIVALS)] = $realtime;
+    end
+    arrival_high[lane] = newest;
+  endfunction
+
+  // Instants from g on that had reached the lane's port by a given time. The buffer holds no
+  // more than this, because its receiver pipeline and read path count here as held samples.
+  function automatic int fill_at(input int lane, input real at, input longint g);
+    longint h;
+    if (g < 0)
+      return 0;
+    for (h = g + 63; h >= g; h--)
+      if (arrival_sample[lane][int'(h % ARRIVALS)] == h && arrival_time[lane][int'(h % ARRIVALS)] <= at)
+        return int'(h - g + 1);
+    return 0;
   endfunction
 
   function automatic real drift(input int lane, input real t);
@@ -447,6 +486,7 @@ module peacock_bae_tb;
       if (edge_time > $realtime)
         #(edge_time - $realtime);
       rx_clk[lane] = 1'b1;
+      note_arrivals(lane);
       #(rx_period / 2.0);
       rx_clk[lane] = 1'b0;
 
@@ -828,6 +868,7 @@ module peacock_bae_tb;
   task automatic expect_no_overflows();
     logic [15:0] values [LANES];
     ring_read_slices(OVERFLOWS, values);
+    overflow_counts = values;
     for (int k = 0; k < LANES; k++)
       if (values[k] != 16'd0)
         fail($sformatf("slice %0d OVERFLOWS %0d", k, values[k]));
@@ -1499,8 +1540,63 @@ module peacock_bae_tb;
       last_report_time = $realtime;
     end
 
+  // Time at which the design's cycle count holds a value. The count starts at 0 once two
+  // synchronizer stages have released the core reset (Peacock-BAE plan, Resets).
+  function automatic real cycle_time(input longint cycle);
+    longint first_edge;
+    first_edge = longint'($floor(core_release_time / core_period + 0.5)) + 1;
+    return (real'(first_edge + 1 + cycle) - 0.5) * core_period;
+  endfunction
+
+  // Print one record line per lane for the round just checked. The release sample comes from the
+  // lane's last aligned record and the round's log, which tie cycle counts to instants. The
+  // buffer's fill is seen at no port or register, so the bench's own estimate stands for it, the
+  // largest at the release and at every logged sample.
+  task automatic realign_report(input int round, input logic [7:0] restarted, input int since);
+    logic [15:0] underflows [LANES];
+    longint start_cycle;
+    longint release_cycle;
+    longint release_sample;
+    longint offset;
+    int fill;
+    int most;
+    real release_time;
+
+    ring_read_slices(UNDERFLOWS, underflows);
+    start_cycle = longint'(last_log[0][31:0]);
+    for (int k = 0; k < LANES; k++) begin
+      release_cycle = -1;
+      for (int i = status_records.size() - 1; i >= (restarted[k] ? since : 0) && release_cycle < 0; i--)
+        if (int'(status_records[i][59:57]) == k && status_records[i][56:55] == 2'd2)
+          release_cycle = longint'(status_records[i][31:0]);
+
+      // Take the lane's release only when it falls on an element slot of the log
+      release_sample = -1;
+      release_time = $realtime;
+      most = 0;
+      if (release_cycle >= 0) begin
+        offset = release_cycle - start_cycle;
+        release_time = cycle_time(release_cycle);
+        if (offset % 8 == 0)
+          release_sample = log_sample_start + offset / 8;
+      end
+      if (restarted[k] && release_sample >= 0)
+        most = fill_at(k, release_time, release_sample);
+      for (int i = 0; i < 1024; i++) begin
+        fill = fill_at(k, cycle_time(start_cycle + 8 * i), log_sample_start + i);
+        if (fill > most)
+          most = fill;
+      end
+      $display("REALIGN seed %0d round %0d lane %0d restarted %0d skew_ns %0.2f drift_ns %0.2f release_sample %0d max_fill %0d overflow %0d underflow %0d",
+               seed, round, k, restarted[k], real'(lane_delay[k]) * bit_period, drift(k, release_time), release_sample, most,
+               overflow_counts[k], underflows[k]);
+    end
+  endtask
+
   // Restart lanes with new skews and check alignment, overflows and a log
-  task automatic realign_round(input logic [7:0] lanes, input real skew_ns [LANES]);
+  task automatic realign_round(input int round, input logic [7:0] lanes, input real skew_ns [LANES]);
+    int since;
+    since = status_records.size();
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
         lane_restart(k, skew_bits(skew_ns[k]));
@@ -1510,12 +1606,14 @@ module peacock_bae_tb;
     wait_lanes(8'hFF, 8'hFF, 8.0);
     expect_no_overflows();
     capture_and_check(8'd0);
+    realign_report(round, lanes, since);
   endtask
 
   task automatic test_realign();
     real skew [LANES];
     logic [7:0] lanes;
     int late;
+    int since;
     logic [7:0] phase_late;
     logic [7:0] phase_early;
 
@@ -1527,6 +1625,7 @@ module peacock_bae_tb;
     bring_up(38.0, 40.0);
     expect_no_overflows();
     capture_and_check(8'd0);
+    realign_report(0, 8'hFF, 0);
 
     // Restarted lanes early, one at the very edge
     for (int round = 0; round < 2; round++) begin
@@ -1538,10 +1637,11 @@ module peacock_bae_tb;
           skew[k] = 0.0;
           break;
         end
-      realign_round(lanes, skew);
+      realign_round(1 + round, lanes, skew);
     end
 
     // Reference early: rearm with every lane near the early edge
+    since = status_records.size();
     for (int k = 0; k < LANES; k++)
       skew[k] = random_real(0.0, 2.0);
     for (int k = 0; k < LANES; k++)
@@ -1551,6 +1651,9 @@ module peacock_bae_tb;
     wait_ns(400.0);
     wait_lanes(8'hFF, 8'hFF, 8.0);
     expect_register(0, ALIGN_CTRL, 16'h0100, 16'h0100);
+    ring_read_slices(OVERFLOWS, overflow_counts);
+    capture_and_check(8'd0);
+    realign_report(3, 8'hFF, since);
 
     // Restarted lanes late, including the reference
     late = random_range(0, 7);
@@ -1561,7 +1664,7 @@ module peacock_bae_tb;
       skew[late] = 40.0;
       if (round == 0)
         lanes = 8'd1 << late;
-      realign_round(lanes, skew);
+      realign_round(4 + round, lanes, skew);
     end
 
     // Each arming adds RELEASE_DELAY to the first arrival after it, a later write alone moves nothing.
@@ -2832,6 +2935,11 @@ module peacock_bae_tb;
       zero_last[k] = -1;
       zero_runs[k] = 0;
       value_array[k] = 16'd0;
+      overflow_counts[k] = 16'd0;
+      word_last_bit[k] = -1;
+      arrival_high[k] = -1;
+      for (int i = 0; i < ARRIVALS; i++)
+        arrival_sample[k][i] = -1;
     end
 
     if (!$value$plusargs("test=%s", test_name))
