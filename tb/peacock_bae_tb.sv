@@ -161,6 +161,7 @@ module peacock_bae_tb;
   logic     skip_start [LANES];
   longint   short_from [LANES];
   longint   short_commas_at [LANES];
+  int       short_commas [LANES];
   logic     single_commas [LANES];
   logic     comma_parity [LANES];
   real      clock_scale [LANES];
@@ -359,7 +360,7 @@ module peacock_bae_tb;
       octet = 8'hBC;
     end else if (lane_running[lane] && short_from[lane] >= 0 && m >= short_from[lane] && m < ilas_start[lane]) begin
       // D.3.1 is neutral in both groups; D.3.0 before the commas leaves the running disparity positive
-      is_k = m >= short_commas_at[lane] && m < short_commas_at[lane] + 8;
+      is_k = m >= short_commas_at[lane] && m < short_commas_at[lane] + short_commas[lane];
       if (is_k)
         octet = 8'hBC;
       else if (m == short_commas_at[lane] - 1 && !disparity[lane])
@@ -530,14 +531,16 @@ module peacock_bae_tb;
     short_from[lane] = -1;
   endtask
 
-  // Start a link with exactly eight commas between neutral symbols, so that the words
-  // after the lock carry no disparity and the first unbalanced group is K28.0 at positive disparity
-  task automatic lane_short_restart(input int lane);
+  // Start a link with exactly the given number of commas between neutral symbols. With eight,
+  // the words after the lock carry no disparity and the first unbalanced group is K28.0 at
+  // positive disparity. With seven, four words hold a comma at one bit offset only.
+  task automatic lane_short_restart(input int lane, input int commas);
     longint start;
     start = next_symbol[lane] + 2;
     ilas_start[lane] = ((start + 40 + 95) / 96) * 96;
     short_from[lane] = start;
     short_commas_at[lane] = ilas_start[lane] - 20;
+    short_commas[lane] = commas;
     lane_running[lane] = 1'b1;
     comma_at[lane] = -1;
     burst_at[lane] = -1;
@@ -894,6 +897,29 @@ module peacock_bae_tb;
     core_release_time = $realtime;
 
     // A node that leaves reset inside a frame misreads it, so the ring stays idle for a few cycles
+    ring_idle(4);
+  endtask
+
+  // Every reset together at its minimum length, from whatever state the registers hold
+  task automatic reset_minimum();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 8'd0;
+    fork
+      begin
+        wait_ns(60.0);
+        rx_rst_n = 8'hFF;
+      end
+      begin
+        wait_ns(120.0);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait_ns(120.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    core_release_time = $realtime;
     ring_idle(4);
   endtask
 
@@ -1935,6 +1961,176 @@ module peacock_bae_tb;
     expect_register(hop, address, 16'h003F, 16'd11);
   endtask
 
+  // A ring reset alone at its minimum length. The master may send again four cycles after the
+  // release, and the first frames then, to the top and to the last slice, must both be taken.
+  task automatic ring_access_after_reset();
+    logic returned;
+    logic accepted [2];
+    logic [15:0] value;
+
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    wait_ns(120.0);
+    ring_rst_n = 1'b1;
+    ring_idle(3);
+    ring_send(OP_WRITE, 0, LOG_DELAY, 16'd21);
+    ring_send(OP_WRITE, 8, AA_THRESH, 16'd22);
+    ring_idle(1);
+    ring_collect(OP_WRITE, 0, LOG_DELAY, 16'd21, returned, accepted[0], value);
+    ring_collect(OP_WRITE, 8, AA_THRESH, 16'd22, returned, accepted[1], value);
+    if (!accepted[0] || !accepted[1])
+      fail($sformatf("first writes after a ring reset: accepted %0d at the top and %0d at slice 7", accepted[0], accepted[1]));
+    ring_idle(8);
+    expect_register(0, LOG_DELAY, 16'h00FF, 16'd21);
+    expect_register(8, AA_THRESH, 16'h003F, 16'd22);
+    $display("bench: first frames after a ring reset taken");
+  endtask
+
+  // A core reset alone at its minimum length, asserted in the given core cycle after an edge of
+  // lane 0's word clock, so that it meets the buffers' transfers in every stage. Writes to the top
+  // and to slice 2 follow, 8 cycles apart at each node, from the first ring cycle after the
+  // release: each is refused or taken, none is lost, and once one node takes a write it takes
+  // all that follow.
+  task automatic core_reset_in_transfer(input int cycle);
+    logic [31:0] frame;
+    logic returned;
+    logic accepted;
+    logic [15:0] value;
+    logic taken [2];
+    logic [15:0] last [2];
+    int hop;
+    int first;
+    logic [7:0] address;
+
+    @(posedge rx_clk[0]);
+    repeat (cycle) @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    wait_ns(120.0);
+    core_rst_n = 1'b1;
+
+    // Drive byte 0 of the first frame at once, so that the ring input takes it at the next edge
+    for (int f = 0; f < 8; f++) begin
+      hop = (f % 2 == 0) ? 0 : 3;
+      address = (f % 2 == 0) ? LOG_DELAY : AA_THRESH;
+      frame = {OP_WRITE, 1'b0, 5'(hop), address, 16'(40 + f)};
+      for (int i = 0; i < 4; i++) begin
+        if (f > 0 || i > 0) begin
+          @(posedge ring_clk);
+          #(1.0);
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = frame[31 - 8 * i -: 8];
+      end
+    end
+    ring_idle(1);
+
+    taken = '{1'b0, 1'b0};
+    last = '{16'd0, 16'd24};
+    first = -1;
+    for (int f = 0; f < 8; f++) begin
+      hop = (f % 2 == 0) ? 0 : 3;
+      address = (f % 2 == 0) ? LOG_DELAY : AA_THRESH;
+      ring_collect(OP_WRITE, hop, address, 16'(40 + f), returned, accepted, value);
+      if (taken[f % 2] && !accepted)
+        fail($sformatf("core reset in transfer cycle %0d: write %0d to hop %0d refused after an earlier one was taken", cycle, f, hop));
+      if (accepted) begin
+        if (first < 0)
+          first = f;
+        taken[f % 2] = 1'b1;
+        last[f % 2] = 16'(40 + f);
+      end
+    end
+    if (!taken[0] || !taken[1])
+      fail($sformatf("core reset in transfer cycle %0d: no write taken within 32 ring cycles of the release", cycle));
+    ring_idle(8);
+    expect_register(0, LOG_DELAY, 16'h00FF, last[0]);
+    expect_register(3, AA_THRESH, 16'h003F, last[1]);
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    $display("bench: core reset in transfer cycle %0d passed, first write taken %0d ring cycles after the release", cycle,
+             4 * first + 1);
+  endtask
+
+  // An rx reset alone, released so that the first word the receiver takes after its two
+  // synchronizer stages is the first of exactly four words with a comma at one offset. Data
+  // holds no comma, so the lane comes up only if that word counts.
+  task automatic rx_access_after_reset(input int lane);
+    longint first_word;
+    int since;
+
+    since = status_records.size();
+    rx_rst_n[lane] = 1'b0;
+    wait_ns(60.0);
+    lane_short_restart(lane, 7);
+
+    // A comma that starts in one word is found with the next word, which is taken at the third
+    // edge after the release
+    first_word = (10 * short_commas_at[lane] - longint'(word_offset(lane)) + longint'(lane_delay[lane])) / 20;
+    @(posedge rx_clk[lane]);
+    while (word_index[lane] < first_word - 2)
+      @(posedge rx_clk[lane]);
+    if (word_index[lane] != first_word - 2)
+      fail($sformatf("lane %0d: no word clock edge before the commas to release its reset at", lane));
+    #(0.5);
+    rx_rst_n[lane] = 1'b1;
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    expect_events(lane, since, 1'b1, 1'b1);
+    $display("bench: lane %0d locked on the first words after its rx reset", lane);
+  endtask
+
+  // Reset one lane's receiver at its minimum length in a given core cycle after an edge of its
+  // word clock, and restart its link
+  task automatic reset_lane_in_cycle(input int lane, input int cycle);
+    @(posedge rx_clk[lane]);
+    repeat (cycle) @(posedge core_clk);
+    #(0.1);
+    rx_rst_n[lane] = 1'b0;
+    lane_restart(lane, skew_bits(random_real(0.0, 40.0)));
+    wait_ns(60.0);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // Rx resets at their minimum length in each core cycle of three word clock cycles, which hold a
+  // whole write pattern of a buffer (two samples in three words), eight lanes at a time inside one
+  // log. Every sample sent must match, and neither buffer counter may move.
+  task automatic rx_resets_in_transfers();
+    int count;
+    logic [15:0] values [LANES];
+
+    clear_counters();
+    count = logs_done + 1;
+    trigger_log();
+    wait_ns(300.0);
+    for (int round = 0; round < 2; round++) begin
+      fork
+        reset_lane_in_cycle(0, 8 * round);
+        reset_lane_in_cycle(1, 8 * round + 1);
+        reset_lane_in_cycle(2, 8 * round + 2);
+        reset_lane_in_cycle(3, 8 * round + 3);
+        reset_lane_in_cycle(4, 8 * round + 4);
+        reset_lane_in_cycle(5, 8 * round + 5);
+        reset_lane_in_cycle(6, 8 * round + 6);
+        reset_lane_in_cycle(7, 8 * round + 7);
+      join
+      wait_lanes(8'hFF, 8'hFF, 6.0);
+    end
+    wait_log(count, 20.0);
+    check_log(8'hFF, 1);
+    for (int k = 0; k < LANES; k++)
+      if (zero_runs[k] != 2 || zero_last[k] >= 1000)
+        fail($sformatf("lane %0d: %0d gaps in the log for two rx resets, last zero at %0d", k, zero_runs[k], zero_last[k]));
+    ring_read_slices(OVERFLOWS, values);
+    for (int k = 0; k < LANES; k++)
+      if (values[k] != 16'd0)
+        fail($sformatf("slice %0d OVERFLOWS %0d after rx resets in transfers", k, values[k]));
+    ring_read_slices(UNDERFLOWS, values);
+    for (int k = 0; k < LANES; k++)
+      if (values[k] != 16'd0)
+        fail($sformatf("slice %0d UNDERFLOWS %0d after rx resets in transfers", k, values[k]));
+    $display("bench: rx resets in every cycle of a buffer transfer passed");
+  endtask
+
   task automatic test_resets();
     logic [15:0] value;
     logic returned;
@@ -2010,6 +2206,7 @@ module peacock_bae_tb;
     check_log(8'd0, 1);
     expect_register(0, LANE_STATUS, 16'hFFFF, 16'hFFFF);
     $display("bench: ring reset alone passed");
+    ring_access_after_reset();
 
     // One core reset during a log read-out and report traffic
     count = logs_done;
@@ -2063,6 +2260,14 @@ module peacock_bae_tb;
       reset_in_handshake(1, (cycle % 2 == 0) ? 5 : 0, cycle);
     end
     $display("bench: resets in every handshake cycle passed");
+
+    // Core resets in each core cycle of a word clock cycle, each followed by ring writes
+    for (int cycle = 0; cycle < 6; cycle++)
+      core_reset_in_transfer(cycle);
+
+    // Rx resets: the first words after the release, then every cycle of a buffer transfer
+    rx_access_after_reset(random_range(0, 7));
+    rx_resets_in_transfers();
 
     // Every reset together at its minimum length, from a random point
     wait_ns(random_real(0.0, 300.0));
@@ -2221,7 +2426,7 @@ module peacock_bae_tb;
     for (int k = 0; k < LANES; k++) begin
       while (next_symbol[k] < burst_at[k] + burst_length[k] + 4)
         wait_ns(20.0);
-      lane_short_restart(k);
+      lane_short_restart(k, 8);
     end
     wait_ns(1000.0);
     wait_lanes(8'hFF, 8'hFF, 6.0);
@@ -2924,6 +3129,7 @@ module peacock_bae_tb;
       skip_start[k] = 1'b0;
       short_from[k] = -1;
       short_commas_at[k] = -1;
+      short_commas[k] = 8;
       single_commas[k] = 1'b0;
       comma_parity[k] = 1'b0;
       clock_scale[k] = 1.0;
@@ -3003,7 +3209,13 @@ module peacock_bae_tb;
 
     rpt_percent = 100;
     log_percent = 100;
-    reset_all();
+
+    // The resets run starts with every reset at its minimum length, which in a netlist run also
+    // meets the registers' random start
+    if (test_name == "resets")
+      reset_minimum();
+    else
+      reset_all();
     $asserton;
 
     case (test_name)
