@@ -187,6 +187,7 @@ help:
 	@echo "make STAGE         both levels to STAGE"
 	@echo "make abstract      slice views for the top, from SLICE_VIEWS_FROM=$(SLICE_VIEWS_FROM)"
 	@echo "make check-floorplan"
+	@echo "make realign-record  realign runs of several seeds on RTL and netlists, and runs/realign.rst"
 
 # Continuous integration: sources and bench, the slice through placement,
 # early sign-off on both levels, and the floorplan check
@@ -331,6 +332,9 @@ include scripts/idle_power/idle_power.mk
 
 # Project figures that the sign-off command does not measure
 include scripts/figures/figures.mk
+
+# Lane realignment record on RTL and netlists
+include scripts/realign/realign.mk
 
 # Routing of the top's clock-tree database with the last global overflows
 # left to detailed routing, outside the staged flow
