@@ -102,9 +102,14 @@ def misses_of(run):
             misses.append(f"{where}: fill {line['fill']} reaches the {ENTRIES} entries")
         if line["restarted"] and (line["release"] < 0 or line["release"] % 32 != 0):
             misses.append(f"{where}: released on sample {line['release']}, not a multiframe start")
+    # Group the lanes whose underflows began in one round
+    groups = {}
     for lane, round_number in sorted(first_underflow.items()):
-        misses.append(f"lane {lane}: UNDERFLOWS {run['lines'][(round_number, lane)]['underflow']} "
-                      f"from round {round_number} on")
+        groups.setdefault(round_number, []).append(lane)
+    for round_number, lanes in sorted(groups.items()):
+        counts = sorted({run["lines"][(round_number, lane)]["underflow"] for lane in lanes})
+        named = "every lane" if len(lanes) == len(LANES) else "lanes " + ", ".join(str(lane) for lane in lanes)
+        misses.append(f"UNDERFLOWS {' or '.join(str(count) for count in counts)} on {named} from round {round_number} on")
     if not run["passed"]:
         misses.extend(f"the run failed: {cause}" for cause in run["causes"][:3])
         if run["missing"]:
@@ -131,6 +136,16 @@ def table(header, rows, widths=None):
     return text
 
 
+def simple_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+
+
 def seed_section(level, run):
     text = [f"{level}, seed {run['seed']}", "~" * len(f"{level}, seed {run['seed']}"), ""]
     if not run["passed"]:
@@ -148,8 +163,8 @@ def seed_section(level, run):
             rows.append([str(round_number), str(lane), "yes" if line["restarted"] else "no", f"{line['skew']:.2f}",
                          f"{line['drift']:.2f}", release, f"{line['fill']} of {ENTRIES}", str(line["overflow"]),
                          str(line["underflow"])])
-    text += table(["Round", "Lane", "Restarted", "Skew (ns)", "Drift (ns)", "Release sample", "Largest fill",
-                   "Overflows", "Underflows"], rows)
+    text += simple_table(["Round", "Lane", "Restarted", "Skew (ns)", "Drift (ns)", "Release sample", "Largest fill",
+                          "Overflows", "Underflows"], rows)
     return text
 
 
