@@ -76,29 +76,33 @@ realign-record:
 	  --top-db $(REALIGN_TOP_DB) --slice-db $(REALIGN_SLICE_DB) --commit "$(realign_commit)" \
 	  --notes $(REALIGN_NOTES) --output $(REALIGN_RECORD)
 
-# The record must fail on a log that lacks a line and on a seed that failed,
-# and must list that seed
+# The record must fail on a log that lacks a line, on one with a line it
+# cannot read and on a seed that failed, and must list that seed
 realign_fault := $(REALIGN_DIR)/fault
 realign_record_fault = python3 scripts/realign/realign_record.py --rtl $(realign_fault)/$(1) --rtl-seeds "$(REALIGN_SEEDS)" \
 	--gate-note "left out of the fault test" --commit fault --output $(realign_fault)/$(1).rst > $(realign_fault)/$(1).txt 2>&1
 
 realign-record-fault:
 	rm -rf $(realign_fault)
-	mkdir -p $(realign_fault)/missing $(realign_fault)/failed
-	for seed in $(REALIGN_SEEDS); do \
-	  cp $(REALIGN_DIR)/rtl/seed_$$seed.log $(realign_fault)/missing/ && \
-	  cp $(REALIGN_DIR)/rtl/seed_$$seed.log $(realign_fault)/failed/ || exit 1; \
+	for fault in missing unparsed failed; do \
+	  mkdir -p $(realign_fault)/$$fault; \
+	  for seed in $(REALIGN_SEEDS); do cp $(REALIGN_DIR)/rtl/seed_$$seed.log $(realign_fault)/$$fault/ || exit 1; done; \
 	done
 	seed=$(firstword $(REALIGN_SEEDS)); \
 	sed -i "/^REALIGN seed $$seed round 2 lane 5 /d" $(realign_fault)/missing/seed_$$seed.log; \
+	sed -i "/^REALIGN seed $$seed round 4 lane 1 /s/ max_fill / max_fil /" $(realign_fault)/unparsed/seed_$$seed.log; \
 	sed -i "s/^BENCH PASS$$/BENCH FAIL at 1.000 ns: planted failure/" $(realign_fault)/failed/seed_$$seed.log
 	if $(call realign_record_fault,missing); then \
 	  cat $(realign_fault)/missing.txt; echo "realign_record passed a log without a line"; exit 1; \
 	fi
 	grep "FAIL .*printed no line for round 2 lane 5" $(realign_fault)/missing.txt
+	if $(call realign_record_fault,unparsed); then \
+	  cat $(realign_fault)/unparsed.txt; echo "realign_record passed a line it cannot read"; exit 1; \
+	fi
+	grep "FAIL .*unparsed line: REALIGN seed $(firstword $(REALIGN_SEEDS)) round 4 lane 1 " $(realign_fault)/unparsed.txt
 	if $(call realign_record_fault,failed); then \
 	  cat $(realign_fault)/failed.txt; echo "realign_record passed a failed seed"; exit 1; \
 	fi
 	grep "FAIL RTL seed $(firstword $(REALIGN_SEEDS)): .*planted failure" $(realign_fault)/failed.txt
 	grep "planted failure" $(realign_fault)/failed.rst
-	@echo "realign_record failed on the missing line and on the failed seed, as it must"
+	@echo "realign_record failed on the missing line, the unreadable line and the failed seed, as it must"
