@@ -2,7 +2,7 @@
 
 REALIGN_DIR ?= $(BUILD)/realign
 REALIGN_SEEDS ?= 1 2 3 4 5
-REALIGN_GATE_SEEDS ?= 1 2
+REALIGN_GATE_SEEDS ?= 1 2 3 4 5
 REALIGN_GATE_NOTE ?=
 REALIGN_THREADS ?= 2
 REALIGN_PERIOD_NS := 0.9765625
@@ -19,11 +19,12 @@ realign_gates := $(REALIGN_DIR)/gates
 realign_cells := $(realign_gates)/cells/asap7_cells.v
 realign_commit = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb || echo ' with uncommitted changes to rtl or tb')
 
-# Build the testbench as the sign-off tool does. Arguments: work folder,
-# design files.
+# Build the testbench as the sign-off tool does, and note the commit that
+# the record names. Arguments: work folder, design files.
 define realign_build
-	rm -rf $(1)/obj
+	rm -rf $(1)/obj $(1)/seed_*.log
 	mkdir -p $(1)
+	echo "$(realign_commit)" > $(1)/commit.txt
 	@echo "realign: building the testbench with Verilator in $(1)"
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(REALIGN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
@@ -48,7 +49,7 @@ endef
 $(realign_cells): scripts/scan_shift/cell_models.tcl
 	tclsh scripts/scan_shift/cell_models.tcl $@
 
-.PHONY: realign-record realign-rtl realign-gates realign-record-fault
+.PHONY: realign-record realign-record-report realign-rtl realign-gates realign-record-fault
 realign-rtl:
 	$(call realign_build,$(REALIGN_DIR)/rtl,$(realign_srams) tb/models/ICGx4_ASAP7_75t_L.v $(realign_rtl))
 	$(call realign_runs,$(REALIGN_DIR)/rtl,$(REALIGN_SEEDS),)
@@ -71,21 +72,25 @@ realign-gates: $(realign_cells)
 realign-record:
 	$(MAKE) --no-print-directory realign-rtl
 	$(if $(strip $(REALIGN_GATE_SEEDS)),$(MAKE) --no-print-directory realign-gates)
+	$(MAKE) --no-print-directory realign-record-report
+
+# The record alone, from the logs of the last runs
+realign-record-report:
 	python3 scripts/realign/realign_record.py --rtl $(REALIGN_DIR)/rtl --rtl-seeds "$(REALIGN_SEEDS)" \
 	  --gates $(realign_gates) --gate-seeds "$(REALIGN_GATE_SEEDS)" --gate-note "$(REALIGN_GATE_NOTE)" \
-	  --top-db $(REALIGN_TOP_DB) --slice-db $(REALIGN_SLICE_DB) --commit "$(realign_commit)" \
-	  --notes $(REALIGN_NOTES) --output $(REALIGN_RECORD)
+	  --top-db $(REALIGN_TOP_DB) --slice-db $(REALIGN_SLICE_DB) --notes $(REALIGN_NOTES) --output $(REALIGN_RECORD)
 
 # The record must fail on a log that lacks a line, on one with a line it
 # cannot read and on a seed that failed, and must list that seed
 realign_fault := $(REALIGN_DIR)/fault
 realign_record_fault = python3 scripts/realign/realign_record.py --rtl $(realign_fault)/$(1) --rtl-seeds "$(REALIGN_SEEDS)" \
-	--gate-note "left out of the fault test" --commit fault --output $(realign_fault)/$(1).rst > $(realign_fault)/$(1).txt 2>&1
+	--gate-note "left out of the fault test" --output $(realign_fault)/$(1).rst > $(realign_fault)/$(1).txt 2>&1
 
 realign-record-fault:
 	rm -rf $(realign_fault)
 	for fault in missing unparsed failed; do \
 	  mkdir -p $(realign_fault)/$$fault; \
+	  cp $(REALIGN_DIR)/rtl/commit.txt $(realign_fault)/$$fault/ || exit 1; \
 	  for seed in $(REALIGN_SEEDS); do cp $(REALIGN_DIR)/rtl/seed_$$seed.log $(realign_fault)/$$fault/ || exit 1; done; \
 	done
 	seed=$(firstword $(REALIGN_SEEDS)); \

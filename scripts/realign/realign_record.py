@@ -168,7 +168,19 @@ def seed_section(level, run):
     return text
 
 
-def write_record(path, args, rtl_runs, gate_runs):
+def read_commit(folder):
+    path = os.path.join(folder, "commit.txt")
+    if not os.path.isfile(path):
+        raise RecordError(f"no {path}, which names the commit of the runs")
+    with open(path, encoding="utf-8") as commit:
+        return commit.read().strip()
+
+
+def write_record(path, args, commits, rtl_runs, gate_runs):
+    if gate_runs and commits["netlist"] != commits["RTL"]:
+        built = f"commit {commits['RTL']} for RTL and {commits['netlist']} for the netlists"
+    else:
+        built = f"commit {commits['RTL']}"
     text = [
         "Lane realignment",
         "================",
@@ -178,7 +190,7 @@ def write_record(path, args, rtl_runs, gate_runs):
         "",
         "All eight lanes must release on the same sample after each link restart,",
         "with every elastic buffer below its 32 entries and no overflow or underflow.",
-        f"The ``realign`` run of the testbench (commit {args.commit}) restarts links at",
+        f"The ``realign`` run of the testbench ({built}) restarts links at",
         "random line skews of 0 to 40 ns, with a triangular drift of 2.5 ns on every",
         "lane. It arms with every lane near 40 ns, restarts lanes at the early edge,",
         "rearms with every lane near 0 ns and restarts lanes at the late edge. Each",
@@ -259,7 +271,6 @@ def main():
     parser.add_argument("--gate-note", default="", help="why the netlist runs were not run")
     parser.add_argument("--top-db", default="")
     parser.add_argument("--slice-db", default="")
-    parser.add_argument("--commit", required=True)
     parser.add_argument("--notes", help="findings to copy into the record")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -271,6 +282,9 @@ def main():
             raise RecordError(f"{len(rtl_seeds)} RTL seeds, the record needs at least 5")
         if not gate_seeds and not args.gate_note:
             raise RecordError("no netlist seeds and no reason why")
+        commits = {"RTL": read_commit(args.rtl)}
+        if gate_seeds:
+            commits["netlist"] = read_commit(args.gates)
         rtl_runs = []
         for seed in rtl_seeds:
             progress(f"reading RTL seed {seed}")
@@ -283,7 +297,7 @@ def main():
         print(f"realign_record: FAIL {error}", flush=True)
         return 1
 
-    write_record(args.output, args, rtl_runs, gate_runs)
+    write_record(args.output, args, commits, rtl_runs, gate_runs)
     progress(f"wrote {args.output}")
 
     failed = 0
