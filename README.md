@@ -49,6 +49,7 @@ commit rebuilds the top from synthesis on slice_route_5.
 | Clock pin slew, top | <= 60 ps (TT) | 133.0 ps on 23 pins (delay-line debug registers and others) | eco_fix_2, signoff |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps; 143.8 ps and 23.5 ps over all eight placements | figures-clock |
 | Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps) | figures-gray on slice_route_5 and eco_fix_2 (Gray pointer skew record in runs) |
+| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all 6 rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of eco_fix_2 and slice_route_5 (Lane realignment record in runs) |
 | SLVT share | <= 25% of cells | slice 13.0%, top 5.9%, all 12.3% | figures-area on eco_fix_2 |
 | Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.66% (VDD) at a local tap's clock buffer, VSS passes | slice_route_5, eco_fix_2, signoff |
 | Power on the workload (TT) | | slice 15.69 mW; top with its slices 142.68 mW | signoff |
@@ -81,7 +82,9 @@ extra pair of supply straps); the top's utilization (21.1%, out of reach by
 the plan's derivation); and the channels, 2 nm over 10 um. The net names,
 the channel rounding and the trunk's rule are fixed in the scripts for the
 next build, which has not run. Scan shift and idle power of the new top
-were not run, and CI time was not reduced.
+were not run, and CI time was not reduced. The realignment record misses in
+two of five seeds, where each slice counts one underflow after a rearm
+although its buffer is not empty (runs/realign.rst).
 
 ## Using it
 
@@ -103,6 +106,7 @@ installs the rest.
 | `make scan-shift LEVEL=lane_slice` | flushes every scan chain of a level's newest netlist (`scan-shift-fault` must fail) |
 | `make idle-power LEVEL=lane_slice` | idle against full-load standard-cell power on a level's routed netlist (`idle-power-fault` must fail) |
 | `make four-state` | the four-state reset simulation of the top's RTL (`four-state-fault` must fail) |
+| `make realign-record` | the realign run for five seeds on RTL and on the netlists of both levels, and runs/realign.rst from its lines (`realign-record-fault` must fail on planted faults) |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 | `python3 model/run_chain.py` | runs the reference model end to end on the packet case |
 
