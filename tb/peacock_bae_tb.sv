@@ -161,6 +161,7 @@ module peacock_bae_tb;
   logic     skip_start [LANES];
   longint   short_from [LANES];
   longint   short_commas_at [LANES];
+  int       short_commas [LANES];
   logic     single_commas [LANES];
   logic     comma_parity [LANES];
   real      clock_scale [LANES];
@@ -168,6 +169,13 @@ module peacock_bae_tb;
   longint   clock_base_index [LANES];
   longint   word_index [LANES];
   logic     bit_history [LANES][HISTORY];
+
+  // Time at which each ADC instant has wholly reached a lane's port, for the fill estimate
+  localparam int ARRIVALS = 8192;
+  longint   word_last_bit [LANES];
+  longint   arrival_high [LANES];
+  longint   arrival_sample [LANES][ARRIVALS];
+  real      arrival_time [LANES][ARRIVALS];
   int       data_source = SOURCE_ZERO;
   longint   case_start = 0;
   int       case_length = 0;
@@ -240,6 +248,7 @@ module peacock_bae_tb;
   real         last_report_time = 0.0;
   int          last_report_seen = 0;
   logic [15:0] value_array [LANES];
+  logic [15:0] overflow_counts [LANES];
   int          window_opened = 0;
   int          window_closed = 0;
 
@@ -351,7 +360,7 @@ module peacock_bae_tb;
       octet = 8'hBC;
     end else if (lane_running[lane] && short_from[lane] >= 0 && m >= short_from[lane] && m < ilas_start[lane]) begin
       // D.3.1 is neutral in both groups; D.3.0 before the commas leaves the running disparity positive
-      is_k = m >= short_commas_at[lane] && m < short_commas_at[lane] + 8;
+      is_k = m >= short_commas_at[lane] && m < short_commas_at[lane] + short_commas[lane];
       if (is_k)
         octet = 8'hBC;
       else if (m == short_commas_at[lane] - 1 && !disparity[lane])
@@ -428,7 +437,38 @@ module peacock_bae_tb;
     first = word_index[lane] * 20 + word_offset(lane) - lane_delay[lane];
     for (int j = 0; j < 20; j++)
       word[j] = line_bit(lane, first + j);
+    word_last_bit[lane] = first + 19;
     return word;
+  endfunction
+
+  // Note the instants whose last bit the receiver takes at this edge. A longer line delay sends
+  // bits again, and those instants are noted again when they arrive once more.
+  function automatic void note_arrivals(input int lane);
+    longint newest;
+    longint first;
+    if (word_last_bit[lane] < 29)
+      return;
+    newest = (word_last_bit[lane] - 29) / 30;
+    first = arrival_high[lane] + 1;
+    if (first < newest - ARRIVALS + 1)
+      first = newest - ARRIVALS + 1;
+    for (longint g = first; g <= newest; g++) begin
+      arrival_sample[lane][int'(g % ARRIVALS)] = g;
+      arrival_time[lane][int'(g % ARRIVALS)] = $realtime;
+    end
+    arrival_high[lane] = newest;
+  endfunction
+
+  // Instants from g on that had reached the lane's port by a given time. The buffer holds no
+  // more than this, because its receiver pipeline and read path count here as held samples.
+  function automatic int fill_at(input int lane, input real at, input longint g);
+    longint h;
+    if (g < 0)
+      return 0;
+    for (h = g + 63; h >= g; h--)
+      if (arrival_sample[lane][int'(h % ARRIVALS)] == h && arrival_time[lane][int'(h % ARRIVALS)] <= at)
+        return int'(h - g + 1);
+    return 0;
   endfunction
 
   function automatic real drift(input int lane, input real t);
@@ -447,6 +487,7 @@ module peacock_bae_tb;
       if (edge_time > $realtime)
         #(edge_time - $realtime);
       rx_clk[lane] = 1'b1;
+      note_arrivals(lane);
       #(rx_period / 2.0);
       rx_clk[lane] = 1'b0;
 
@@ -490,14 +531,16 @@ module peacock_bae_tb;
     short_from[lane] = -1;
   endtask
 
-  // Start a link with exactly eight commas between neutral symbols, so that the words
-  // after the lock carry no disparity and the first unbalanced group is K28.0 at positive disparity
-  task automatic lane_short_restart(input int lane);
+  // Start a link with exactly the given number of commas between neutral symbols. With eight,
+  // the words after the lock carry no disparity and the first unbalanced group is K28.0 at
+  // positive disparity. With seven, four words hold a comma at one bit offset only.
+  task automatic lane_short_restart(input int lane, input int commas);
     longint start;
     start = next_symbol[lane] + 2;
     ilas_start[lane] = ((start + 40 + 95) / 96) * 96;
     short_from[lane] = start;
     short_commas_at[lane] = ilas_start[lane] - 20;
+    short_commas[lane] = commas;
     lane_running[lane] = 1'b1;
     comma_at[lane] = -1;
     burst_at[lane] = -1;
@@ -828,6 +871,7 @@ module peacock_bae_tb;
   task automatic expect_no_overflows();
     logic [15:0] values [LANES];
     ring_read_slices(OVERFLOWS, values);
+    overflow_counts = values;
     for (int k = 0; k < LANES; k++)
       if (values[k] != 16'd0)
         fail($sformatf("slice %0d OVERFLOWS %0d", k, values[k]));
@@ -853,6 +897,29 @@ module peacock_bae_tb;
     core_release_time = $realtime;
 
     // A node that leaves reset inside a frame misreads it, so the ring stays idle for a few cycles
+    ring_idle(4);
+  endtask
+
+  // Every reset together at its minimum length, from whatever state the registers hold
+  task automatic reset_minimum();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 8'd0;
+    fork
+      begin
+        wait_ns(60.0);
+        rx_rst_n = 8'hFF;
+      end
+      begin
+        wait_ns(120.0);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait_ns(120.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    core_release_time = $realtime;
     ring_idle(4);
   endtask
 
@@ -1499,8 +1566,63 @@ module peacock_bae_tb;
       last_report_time = $realtime;
     end
 
+  // Time at which the design's cycle count holds a value. The count starts at 0 once two
+  // synchronizer stages have released the core reset (Peacock-BAE plan, Resets).
+  function automatic real cycle_time(input longint cycle);
+    longint first_edge;
+    first_edge = longint'($floor(core_release_time / core_period + 0.5)) + 1;
+    return (real'(first_edge + 1 + cycle) - 0.5) * core_period;
+  endfunction
+
+  // Print one record line per lane for the round just checked. The release sample comes from the
+  // lane's last aligned record and the round's log, which tie cycle counts to instants. The
+  // buffer's fill is seen at no port or register, so the bench's own estimate stands for it, the
+  // largest at the release and at every logged sample.
+  task automatic realign_report(input int round, input logic [7:0] restarted, input int since);
+    logic [15:0] underflows [LANES];
+    longint start_cycle;
+    longint release_cycle;
+    longint release_sample;
+    longint offset;
+    int fill;
+    int most;
+    real release_time;
+
+    ring_read_slices(UNDERFLOWS, underflows);
+    start_cycle = longint'(last_log[0][31:0]);
+    for (int k = 0; k < LANES; k++) begin
+      release_cycle = -1;
+      for (int i = status_records.size() - 1; i >= (restarted[k] ? since : 0) && release_cycle < 0; i--)
+        if (int'(status_records[i][59:57]) == k && status_records[i][56:55] == 2'd2)
+          release_cycle = longint'(status_records[i][31:0]);
+
+      // Take the lane's release only when it falls on an element slot of the log
+      release_sample = -1;
+      release_time = $realtime;
+      most = 0;
+      if (release_cycle >= 0) begin
+        offset = release_cycle - start_cycle;
+        release_time = cycle_time(release_cycle);
+        if (offset % 8 == 0)
+          release_sample = log_sample_start + offset / 8;
+      end
+      if (restarted[k] && release_sample >= 0)
+        most = fill_at(k, release_time, release_sample);
+      for (int i = 0; i < 1024; i++) begin
+        fill = fill_at(k, cycle_time(start_cycle + 8 * i), log_sample_start + i);
+        if (fill > most)
+          most = fill;
+      end
+      $display("REALIGN seed %0d round %0d lane %0d restarted %0d skew_ns %0.2f drift_ns %0.2f release_sample %0d max_fill %0d overflow %0d underflow %0d",
+               seed, round, k, restarted[k], real'(lane_delay[k]) * bit_period, drift(k, release_time), release_sample, most,
+               overflow_counts[k], underflows[k]);
+    end
+  endtask
+
   // Restart lanes with new skews and check alignment, overflows and a log
-  task automatic realign_round(input logic [7:0] lanes, input real skew_ns [LANES]);
+  task automatic realign_round(input int round, input logic [7:0] lanes, input real skew_ns [LANES]);
+    int since;
+    since = status_records.size();
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
         lane_restart(k, skew_bits(skew_ns[k]));
@@ -1510,12 +1632,14 @@ module peacock_bae_tb;
     wait_lanes(8'hFF, 8'hFF, 8.0);
     expect_no_overflows();
     capture_and_check(8'd0);
+    realign_report(round, lanes, since);
   endtask
 
   task automatic test_realign();
     real skew [LANES];
     logic [7:0] lanes;
     int late;
+    int since;
     logic [7:0] phase_late;
     logic [7:0] phase_early;
 
@@ -1527,6 +1651,7 @@ module peacock_bae_tb;
     bring_up(38.0, 40.0);
     expect_no_overflows();
     capture_and_check(8'd0);
+    realign_report(0, 8'hFF, 0);
 
     // Restarted lanes early, one at the very edge
     for (int round = 0; round < 2; round++) begin
@@ -1538,10 +1663,11 @@ module peacock_bae_tb;
           skew[k] = 0.0;
           break;
         end
-      realign_round(lanes, skew);
+      realign_round(1 + round, lanes, skew);
     end
 
     // Reference early: rearm with every lane near the early edge
+    since = status_records.size();
     for (int k = 0; k < LANES; k++)
       skew[k] = random_real(0.0, 2.0);
     for (int k = 0; k < LANES; k++)
@@ -1551,6 +1677,9 @@ module peacock_bae_tb;
     wait_ns(400.0);
     wait_lanes(8'hFF, 8'hFF, 8.0);
     expect_register(0, ALIGN_CTRL, 16'h0100, 16'h0100);
+    ring_read_slices(OVERFLOWS, overflow_counts);
+    capture_and_check(8'd0);
+    realign_report(3, 8'hFF, since);
 
     // Restarted lanes late, including the reference
     late = random_range(0, 7);
@@ -1561,7 +1690,7 @@ module peacock_bae_tb;
       skew[late] = 40.0;
       if (round == 0)
         lanes = 8'd1 << late;
-      realign_round(lanes, skew);
+      realign_round(4 + round, lanes, skew);
     end
 
     // Each arming adds RELEASE_DELAY to the first arrival after it, a later write alone moves nothing.
@@ -1832,6 +1961,176 @@ module peacock_bae_tb;
     expect_register(hop, address, 16'h003F, 16'd11);
   endtask
 
+  // A ring reset alone at its minimum length. The master may send again four cycles after the
+  // release, and the first frames then, to the top and to the last slice, must both be taken.
+  task automatic ring_access_after_reset();
+    logic returned;
+    logic accepted [2];
+    logic [15:0] value;
+
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    wait_ns(120.0);
+    ring_rst_n = 1'b1;
+    ring_idle(3);
+    ring_send(OP_WRITE, 0, LOG_DELAY, 16'd21);
+    ring_send(OP_WRITE, 8, AA_THRESH, 16'd22);
+    ring_idle(1);
+    ring_collect(OP_WRITE, 0, LOG_DELAY, 16'd21, returned, accepted[0], value);
+    ring_collect(OP_WRITE, 8, AA_THRESH, 16'd22, returned, accepted[1], value);
+    if (!accepted[0] || !accepted[1])
+      fail($sformatf("first writes after a ring reset: accepted %0d at the top and %0d at slice 7", accepted[0], accepted[1]));
+    ring_idle(8);
+    expect_register(0, LOG_DELAY, 16'h00FF, 16'd21);
+    expect_register(8, AA_THRESH, 16'h003F, 16'd22);
+    $display("bench: first frames after a ring reset taken");
+  endtask
+
+  // A core reset alone at its minimum length, asserted in the given core cycle after an edge of
+  // lane 0's word clock, so that it meets the buffers' transfers in every stage. Writes to the top
+  // and to slice 2 follow, 8 cycles apart at each node, from the first ring cycle after the
+  // release: each is refused or taken, none is lost, and once one node takes a write it takes
+  // all that follow.
+  task automatic core_reset_in_transfer(input int cycle);
+    logic [31:0] frame;
+    logic returned;
+    logic accepted;
+    logic [15:0] value;
+    logic taken [2];
+    logic [15:0] last [2];
+    int hop;
+    int first;
+    logic [7:0] address;
+
+    @(posedge rx_clk[0]);
+    repeat (cycle) @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    wait_ns(120.0);
+    core_rst_n = 1'b1;
+
+    // Drive byte 0 of the first frame at once, so that the ring input takes it at the next edge
+    for (int f = 0; f < 8; f++) begin
+      hop = (f % 2 == 0) ? 0 : 3;
+      address = (f % 2 == 0) ? LOG_DELAY : AA_THRESH;
+      frame = {OP_WRITE, 1'b0, 5'(hop), address, 16'(40 + f)};
+      for (int i = 0; i < 4; i++) begin
+        if (f > 0 || i > 0) begin
+          @(posedge ring_clk);
+          #(1.0);
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = frame[31 - 8 * i -: 8];
+      end
+    end
+    ring_idle(1);
+
+    taken = '{1'b0, 1'b0};
+    last = '{16'd0, 16'd24};
+    first = -1;
+    for (int f = 0; f < 8; f++) begin
+      hop = (f % 2 == 0) ? 0 : 3;
+      address = (f % 2 == 0) ? LOG_DELAY : AA_THRESH;
+      ring_collect(OP_WRITE, hop, address, 16'(40 + f), returned, accepted, value);
+      if (taken[f % 2] && !accepted)
+        fail($sformatf("core reset in transfer cycle %0d: write %0d to hop %0d refused after an earlier one was taken", cycle, f, hop));
+      if (accepted) begin
+        if (first < 0)
+          first = f;
+        taken[f % 2] = 1'b1;
+        last[f % 2] = 16'(40 + f);
+      end
+    end
+    if (!taken[0] || !taken[1])
+      fail($sformatf("core reset in transfer cycle %0d: no write taken within 32 ring cycles of the release", cycle));
+    ring_idle(8);
+    expect_register(0, LOG_DELAY, 16'h00FF, last[0]);
+    expect_register(3, AA_THRESH, 16'h003F, last[1]);
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    $display("bench: core reset in transfer cycle %0d passed, first write taken %0d ring cycles after the release", cycle,
+             4 * first + 1);
+  endtask
+
+  // An rx reset alone, released so that the first word the receiver takes after its two
+  // synchronizer stages is the first of exactly four words with a comma at one offset. Data
+  // holds no comma, so the lane comes up only if that word counts.
+  task automatic rx_access_after_reset(input int lane);
+    longint first_word;
+    int since;
+
+    since = status_records.size();
+    rx_rst_n[lane] = 1'b0;
+    wait_ns(60.0);
+    lane_short_restart(lane, 7);
+
+    // A comma that starts in one word is found with the next word, which is taken at the third
+    // edge after the release
+    first_word = (10 * short_commas_at[lane] - longint'(word_offset(lane)) + longint'(lane_delay[lane])) / 20;
+    @(posedge rx_clk[lane]);
+    while (word_index[lane] < first_word - 2)
+      @(posedge rx_clk[lane]);
+    if (word_index[lane] != first_word - 2)
+      fail($sformatf("lane %0d: no word clock edge before the commas to release its reset at", lane));
+    #(0.5);
+    rx_rst_n[lane] = 1'b1;
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    expect_events(lane, since, 1'b1, 1'b1);
+    $display("bench: lane %0d locked on the first words after its rx reset", lane);
+  endtask
+
+  // Reset one lane's receiver at its minimum length in a given core cycle after an edge of its
+  // word clock, and restart its link
+  task automatic reset_lane_in_cycle(input int lane, input int cycle);
+    @(posedge rx_clk[lane]);
+    repeat (cycle) @(posedge core_clk);
+    #(0.1);
+    rx_rst_n[lane] = 1'b0;
+    lane_restart(lane, skew_bits(random_real(0.0, 40.0)));
+    wait_ns(60.0);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // Rx resets at their minimum length in each core cycle of three word clock cycles, which hold a
+  // whole write pattern of a buffer (two samples in three words), eight lanes at a time inside one
+  // log. Every sample sent must match, and neither buffer counter may move.
+  task automatic rx_resets_in_transfers();
+    int count;
+    logic [15:0] values [LANES];
+
+    clear_counters();
+    count = logs_done + 1;
+    trigger_log();
+    wait_ns(300.0);
+    for (int round = 0; round < 2; round++) begin
+      fork
+        reset_lane_in_cycle(0, 8 * round);
+        reset_lane_in_cycle(1, 8 * round + 1);
+        reset_lane_in_cycle(2, 8 * round + 2);
+        reset_lane_in_cycle(3, 8 * round + 3);
+        reset_lane_in_cycle(4, 8 * round + 4);
+        reset_lane_in_cycle(5, 8 * round + 5);
+        reset_lane_in_cycle(6, 8 * round + 6);
+        reset_lane_in_cycle(7, 8 * round + 7);
+      join
+      wait_lanes(8'hFF, 8'hFF, 6.0);
+    end
+    wait_log(count, 20.0);
+    check_log(8'hFF, 1);
+    for (int k = 0; k < LANES; k++)
+      if (zero_runs[k] != 2 || zero_last[k] >= 1000)
+        fail($sformatf("lane %0d: %0d gaps in the log for two rx resets, last zero at %0d", k, zero_runs[k], zero_last[k]));
+    ring_read_slices(OVERFLOWS, values);
+    for (int k = 0; k < LANES; k++)
+      if (values[k] != 16'd0)
+        fail($sformatf("slice %0d OVERFLOWS %0d after rx resets in transfers", k, values[k]));
+    ring_read_slices(UNDERFLOWS, values);
+    for (int k = 0; k < LANES; k++)
+      if (values[k] != 16'd0)
+        fail($sformatf("slice %0d UNDERFLOWS %0d after rx resets in transfers", k, values[k]));
+    $display("bench: rx resets in every cycle of a buffer transfer passed");
+  endtask
+
   task automatic test_resets();
     logic [15:0] value;
     logic returned;
@@ -1907,6 +2206,7 @@ module peacock_bae_tb;
     check_log(8'd0, 1);
     expect_register(0, LANE_STATUS, 16'hFFFF, 16'hFFFF);
     $display("bench: ring reset alone passed");
+    ring_access_after_reset();
 
     // One core reset during a log read-out and report traffic
     count = logs_done;
@@ -1960,6 +2260,14 @@ module peacock_bae_tb;
       reset_in_handshake(1, (cycle % 2 == 0) ? 5 : 0, cycle);
     end
     $display("bench: resets in every handshake cycle passed");
+
+    // Core resets in each core cycle of a word clock cycle, each followed by ring writes
+    for (int cycle = 0; cycle < 6; cycle++)
+      core_reset_in_transfer(cycle);
+
+    // Rx resets: the first words after the release, then every cycle of a buffer transfer
+    rx_access_after_reset(random_range(0, 7));
+    rx_resets_in_transfers();
 
     // Every reset together at its minimum length, from a random point
     wait_ns(random_real(0.0, 300.0));
@@ -2118,7 +2426,7 @@ module peacock_bae_tb;
     for (int k = 0; k < LANES; k++) begin
       while (next_symbol[k] < burst_at[k] + burst_length[k] + 4)
         wait_ns(20.0);
-      lane_short_restart(k);
+      lane_short_restart(k, 8);
     end
     wait_ns(1000.0);
     wait_lanes(8'hFF, 8'hFF, 6.0);
@@ -2821,6 +3129,7 @@ module peacock_bae_tb;
       skip_start[k] = 1'b0;
       short_from[k] = -1;
       short_commas_at[k] = -1;
+      short_commas[k] = 8;
       single_commas[k] = 1'b0;
       comma_parity[k] = 1'b0;
       clock_scale[k] = 1.0;
@@ -2832,6 +3141,11 @@ module peacock_bae_tb;
       zero_last[k] = -1;
       zero_runs[k] = 0;
       value_array[k] = 16'd0;
+      overflow_counts[k] = 16'd0;
+      word_last_bit[k] = -1;
+      arrival_high[k] = -1;
+      for (int i = 0; i < ARRIVALS; i++)
+        arrival_sample[k][i] = -1;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -2895,7 +3209,13 @@ module peacock_bae_tb;
 
     rpt_percent = 100;
     log_percent = 100;
-    reset_all();
+
+    // The resets run starts with every reset at its minimum length, which in a netlist run also
+    // meets the registers' random start
+    if (test_name == "resets")
+      reset_minimum();
+    else
+      reset_all();
     $asserton;
 
     case (test_name)
