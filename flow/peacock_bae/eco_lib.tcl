@@ -184,6 +184,78 @@ proc eco_clock_reach {reach cluster cell} {
 }
 set ::eco_reach_count 0
 
+# Bring early clock leaves into the window of all core_clk flops. On the
+# routed top, leaves of the same tap arrive up to 110 ps apart, where the
+# tree builder's leaves of a tall region differ in length. Each leaf whose
+# earliest flop arrives before low gets delay buffers between its driver and
+# its sinks, about step ps each, as many as keep its latest flop at or
+# under high.
+proc eco_balance_leaves {clock low high step cell} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [clock_port_of $clk] ne $clock} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    dict lappend leaves [[$clk getNet] getName] $arrival
+  }
+  set added 0
+  set moved 0
+  dict for {name arrivals} $leaves {
+    set net [$block findNet $name]
+    if {[eco_trunk_net $net]} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set early [lindex $arrivals 0]
+    set late [lindex $arrivals end]
+    if {$early >= $low} {
+      continue
+    }
+    set count [expr {min(int(ceil(($low - $early) / $step)), int(floor(($high - $late) / $step)))}]
+    if {$count <= 0} {
+      continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set location [eco_pin_xy $driver]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer_name "${::eco_prefix}leaf_delay_[incr ::eco_leaf_count]"
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+        -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set inserted ""
+      foreach inst [$block getInsts] {
+        if {[string match "${buffer_name}*" [$inst getName]]} {
+          set inserted [$inst getName]
+        }
+      }
+      if {$inserted eq ""} {
+        utl::error FLW 56 "eco: delay buffer $buffer_name was not inserted"
+      }
+      set pins [get_pins "$inserted/A"]
+      incr added
+    }
+    incr moved
+  }
+  utl::info FLW 57 [format "eco: %d leaves of %s before %.1f ps, %d delay buffers" $moved $clock $low $added]
+}
+set ::eco_leaf_count 0
+
 # Registers that a non-scan port reaches on one clock, through logic only.
 # The paths are traced in the database: the timer's fanout search stopped
 # this session with a segmentation fault.

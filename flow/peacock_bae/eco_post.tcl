@@ -1,4 +1,4 @@
-# Peacock-BAE timing ECO on the routed top
+# Peacock-BAE clock and timing ECO on the routed top
 
 source $::env(LEVEL_DIR)/eco_lib.tcl
 set ::eco_prefix post_
@@ -30,12 +30,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair slew, clock edges, setup and hold on the extracted wires
+# Bring the early clock leaves into a window of 100 ps below the latest
+# core_clk flop, less 8 ps, and keep every leaf under the insertion limit
+# less 5 ps. The slices' flops lie inside that window.
 remove_fillers
 global_route -start_incremental
+set latest 0.0
+foreach inst [$block getInsts] {
+  set clk [$inst findITerm CLK]
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && $clk ne "NULL" && [$clk getNet] ne "NULL" &&
+      [clock_port_of $clk] eq "core_clk"} {
+    set latest [expr {max($latest, [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise])}]
+  }
+}
+utl::info FLW 78 [format "eco: latest core_clk flop at %.1f ps" $latest]
+eco_balance_leaves core_clk [expr {$latest - 100.0 + 8.0}] 590.0 18.0 BUFx16f_ASAP7_75t_L
+
+# Repair slew, clock edges, setup and hold on the extracted wires
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 90 -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 read_sdc $::env(LEVEL_SDC)
 if {[catch {eco_repair_clock_slew 55} message]} {
   utl::warn FLW 76 "eco: eco_repair_clock_slew stopped: $message"
