@@ -268,17 +268,18 @@ peacock_bae.eco_fix: peacock_bae.grt
 	  cp $(fix_results)/6_eco_start.sdc $(fix_results)/6_final.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_fix $(finish_args.peacock_bae) do-6_report do-gds)
 
-# Timing ECO on the routed top: the closing ECO's final database is copied
-# into the variant "eco_post", repaired on its extracted wires and rerouted
-# where cells changed, by flow/peacock_bae/eco_post.tcl
+# Clock and timing ECO on the routed top: the closing ECO's final database
+# is copied into the variant "eco_post", extracted by extract.tcl, repaired
+# on those parasitics and rerouted where cells changed by eco_post.tcl
 post_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_post
-digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl)
+digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/extract.tcl)
 .PHONY: peacock_bae.eco_post
 peacock_bae.eco_post: peacock_bae.eco_fix
 	$(call run_stage,peacock_bae,eco_post,$(digest.peacock_bae.eco_post),$(post_results)/6_final.gds,\
 	  rm -rf $(post_results) && mkdir -p $(post_results) && \
 	  cp $(fix_results)/6_final.odb $(post_results)/6_eco_start.odb && \
 	  cp $(fix_results)/6_final.sdc $(post_results)/6_eco_start.sdc && \
+	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/extract.tcl RUN_LOG_NAME_STEM=6_extract && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post && \
 	  cp $(post_results)/6_eco_start.sdc $(post_results)/6_1_fill.sdc && \
 	  cp $(post_results)/6_eco_start.sdc $(post_results)/6_final.sdc && \

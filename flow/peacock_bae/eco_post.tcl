@@ -11,13 +11,9 @@ read_sdc $::env(LEVEL_SDC)
 set block [ord::get_db_block]
 source $::env(LEVEL_DIR)/fastroute.tcl
 
-# Extract the routed wires once and read them at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/6_eco_start.spef
-write_spef $spef
+# Read the routed wires' parasitics, extracted by extract.tcl, at both corners
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }
 report_worst_slack -max
 report_worst_slack -min
