@@ -3,6 +3,77 @@
 source $::env(LEVEL_DIR)/eco_lib.tcl
 set ::eco_prefix post_
 
+# Bring early clock leaves into the window of all core_clk flops. On the
+# routed top, leaves of one tap arrive up to 110 ps apart, where the tree
+# builder's leaves of a tall region differ in length. Each leaf whose
+# earliest flop arrives before low gets delay buffers between its driver and
+# its sinks, about step ps each, as many as keep its latest flop at or
+# under high. A buffer's name ends in an underscore before the number that
+# insert_buffer appends, so that no name is the start of another's: without
+# it, buffer 15 was taken for buffer 152 and a leaf was wired through a
+# buffer 300 um away.
+proc post_balance_leaves {clock low high step cell} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [clock_port_of $clk] ne $clock} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    dict lappend leaves [[$clk getNet] getName] $arrival
+  }
+  set added 0
+  set moved 0
+  dict for {name arrivals} $leaves {
+    set net [$block findNet $name]
+    if {[eco_trunk_net $net]} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set count [expr {min(int(ceil(($low - [lindex $arrivals 0]) / $step)),
+                         int(floor(($high - [lindex $arrivals end]) / $step)))}]
+    if {[lindex $arrivals 0] >= $low || $count <= 0} {
+      continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set location [eco_pin_xy $driver]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer_name "post_leaf_delay_[incr ::post_leaf_count]_"
+      insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+        -location $location -buffer_name $buffer_name -net_name ${buffer_name}net
+      set inserted {}
+      foreach inst [$block getInsts] {
+        if {[regexp "^${buffer_name}\\d*\$" [$inst getName]]} {
+          lappend inserted [$inst getName]
+        }
+      }
+      if {[llength $inserted] != 1} {
+        utl::error FLW 56 "eco: delay buffer $buffer_name found [llength $inserted] times"
+      }
+      set pins [get_pins "[lindex $inserted 0]/A"]
+      incr added
+    }
+    incr moved
+  }
+  utl::info FLW 57 [format "eco: %d leaves of %s before %.1f ps, %d delay buffers" $moved $clock $low $added]
+}
+set ::post_leaf_count 0
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -40,7 +111,21 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 78 [format "eco: latest core_clk flop at %.1f ps" $latest]
-eco_balance_leaves core_clk [expr {$latest - 100.0 + 8.0}] 590.0 18.0 BUFx16f_ASAP7_75t_L
+post_balance_leaves core_clk [expr {$latest - 100.0 + 8.0}] 590.0 18.0 BUFx16f_ASAP7_75t_L
+
+# Stop if a delay buffer landed away from the leaf it serves
+foreach inst [$block getInsts] {
+  if {![string match post_leaf_delay_* [$inst getName]]} {
+    continue
+  }
+  lassign [eco_pin_xy [$inst findITerm Y]] x y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    lassign [eco_pin_xy $iterm] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > 150.0} {
+      utl::error FLW 79 "eco: [$inst getName] at ($x, $y) drives [[$iterm getInst] getName] at ($sink_x, $sink_y)"
+    }
+  }
+}
 
 # Repair slew, clock edges, setup and hold on the extracted wires
 unset_case_analysis [get_ports scan_en]
