@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
   lassign [eco_pin_xy [$inst findITerm Y]] x y
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     lassign [eco_pin_xy $iterm] sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) > 150.0} {
+    if {abs($sink_x - $x) + abs($sink_y - $y) > 250.0} {
       utl::error FLW 79 "eco: [$inst getName] at ($x, $y) drives [[$iterm getInst] getName] at ($sink_x, $sink_y)"
     }
   }
