@@ -286,6 +286,22 @@ peacock_bae.eco_post: peacock_bae.eco_fix
 	  cp $(post_results)/6_eco_start.sdc $(post_results)/6_final.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post $(finish_args.peacock_bae) do-6_report do-gds)
 
+# Last timing round on the routed top, after the clock round: the same
+# steps without the clock changes, in the variant "eco_final"
+final_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_final
+digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/extract.tcl)
+.PHONY: peacock_bae.eco_final
+peacock_bae.eco_final: peacock_bae.eco_post
+	$(call run_stage,peacock_bae,eco_final,$(digest.peacock_bae.eco_final),$(final_results)/6_final.gds,\
+	  rm -rf $(final_results) && mkdir -p $(final_results) && \
+	  cp $(post_results)/6_final.odb $(final_results)/6_eco_start.odb && \
+	  cp $(post_results)/6_final.sdc $(final_results)/6_eco_start.sdc && \
+	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/extract.tcl RUN_LOG_NAME_STEM=6_extract && \
+	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final && \
+	  cp $(final_results)/6_eco_start.sdc $(final_results)/6_1_fill.sdc && \
+	  cp $(final_results)/6_eco_start.sdc $(final_results)/6_final.sdc && \
+	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final $(finish_args.peacock_bae) do-6_report do-gds)
+
 # Hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF
 # and SDC by mode. Each Liberty corner is written in a session of its own.
 views := $(BUILD)/views

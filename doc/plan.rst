@@ -260,9 +260,10 @@ pairs and eight taps, one at each slice's ``core_clk`` pin in the middle of
 the slice's north edge. A repeater halfway along each half keeps every trunk
 segment at or under one slice pitch (about 102 um). Every tap is therefore
 the same distance from the port, about 430 um of wire. The trunk nets carry a
-non-default rule of twice the spacing on M6 and M7 and are kept out of
-timing repair. A double width is not used, since the deck forbids an even
-multiple of the minimum width on a vertical M6 wire (M6.W.3).
+non-default rule of three times the minimum width and twice the spacing on
+M6 and M7 and are kept out of timing repair. A double width is not used,
+since the deck forbids an even multiple of the minimum width on a vertical
+M6 wire (M6.W.3).
 
 Each tap drives its slice's pin, the root clock gates of the top's units
 that have registers above that slice, and a local tap for the free-running
@@ -270,9 +271,18 @@ registers there. A unit whose registers span several slices (the combiner,
 the transform, the logger and the report sender) gets a clone of its root
 gate at each tap that has some of its registers, so every gated subtree is
 local to one slice's strip. The tree builder works only below the local taps
-and the gates. Delay buffers then go in front of each local tap and each
-gate until the mean arrival of its registers matches that of the slices'
-flops.
+and the gates. Every leaf whose farthest sink lies more than 60 um from its
+driver then gets a buffer at each group of sinks, with repeaters in between,
+so that no clock pin sees a long unbuffered wire. Delay buffers then go in
+front of each local tap and each gate until the mean arrival of its
+registers matches that of the slices' flops.
+
+The tree builder's leaves inside one group still differ by up to about
+110 ps on the routed top, mostly in region 7, which reaches from the strip
+over slice 7 down the delay-line column. The ECO on the routed database
+therefore measures every leaf on the extracted wires and puts delay buffers
+in front of each leaf whose earliest flop arrives more than 92 ps before the
+latest ``core_clk`` flop, as many as keep the leaf under 590 ps.
 
 .. list-table:: ``core_clk`` budget at SS
    :header-rows: 1

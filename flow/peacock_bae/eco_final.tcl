@@ -1,0 +1,76 @@
+# Peacock-BAE last timing round on the routed top
+
+source $::env(LEVEL_DIR)/eco_lib.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set block [ord::get_db_block]
+source $::env(LEVEL_DIR)/fastroute.tcl
+
+# Read the extracted wires at both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Note where every cell stands
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup and hold. The margins cover the new and rerouted nets, which
+# are estimated here: the clock round before this one met setup by 11.9 ps
+# on its estimate and missed it by 13.6 ps once routed.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 25 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute the nets of new, moved or resized cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
+global_route -end_incremental -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
