@@ -43,11 +43,11 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 fix_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_fix
 
-# Final database of each level: the top's is the one its ECO on the routed
-# database wrote
+# Final database of each level: the top's is the one its last timing round
+# on the routed database wrote
 post_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_post
 final.lane_slice := $(call results,lane_slice)
-final.peacock_bae := $(post_results)
+final.peacock_bae := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_final
 
 # Digest of a previous digest and the contents of some files
 digest = $(firstword $(shell (echo '$(1)'; cat $(sort $(wildcard $(2))) /dev/null) | sha256sum))
@@ -169,7 +169,7 @@ pictures: lane_slice.place peacock_bae.place
 	$(call picture,lane_slice,$(platform_lefs),600,900,$(call results,lane_slice)/3_place.odb,place)
 	$(call picture,peacock_bae,$(top_lefs),1600,380,$(call results,peacock_bae)/3_place.odb,place)
 
-pictures-routed: lane_slice.finish peacock_bae.eco_post
+pictures-routed: lane_slice.finish peacock_bae.eco_final
 	$(call picture,lane_slice,$(platform_lefs),600,900,$(final.lane_slice)/6_final.odb,route)
 	$(call picture,peacock_bae,$(top_lefs),1600,380,$(final.peacock_bae)/6_final.odb,route)
 
@@ -314,7 +314,7 @@ endef
 
 .PHONY: lane_slice.views peacock_bae.views views
 lane_slice.views: lane_slice.finish
-peacock_bae.views: peacock_bae.eco_post
+peacock_bae.views: peacock_bae.eco_final
 lane_slice.views peacock_bae.views: %.views:
 	mkdir -p $(views)/$*
 	$(call write_view,$*,slow)
@@ -334,7 +334,7 @@ views: lane_slice.views peacock_bae.views
 signoff: lane_slice.finish
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/lane_slice.toml --out $(BUILD)/signoff/lane_slice -j 8 | tee $(BUILD)/signoff/lane_slice.log || true
-	$(MAKE) --no-print-directory peacock_bae.eco_post
+	$(MAKE) --no-print-directory peacock_bae.eco_final
 	signoff run signoff/peacock_bae.toml --out $(BUILD)/signoff/peacock_bae -j 8 | tee $(BUILD)/signoff/peacock_bae.log || true
 	$(MAKE) --no-print-directory -k figures || true
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \

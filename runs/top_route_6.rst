@@ -114,3 +114,78 @@ way. In this build its farthest buffer-to-sink span is 102 um, against the
 same clock. It changes delays only, and the clock checks pass; the step is
 left as built, so that the committed flow reproduces this database, and
 the fault is listed for the next build.
+
+The run that was kept (eco_post, stage scripts of commit 7921b57)::
+
+    eco: latest core_clk flop at 593.2 ps
+    eco: 150 leaves of core_clk before 501.2 ps, 178 delay buffers
+    repair_design: 9 slew violations, 2 resized, 4 buffers; 50 hold buffers
+    on the extracted wires: setup -16.12 to +11.86 ps, hold +5.57 to +10.01 ps
+    eco: wires of 483 nets taken off for rerouting
+    detailed route: ... 280 / 266 / 2 / 0 violations (32 minutes at 10 threads)
+
+figures-clock: core_clk insertion 593.3 ps over slices and top (limit
+595 ps), skew 92.2 ps (limit 100 ps); top flops 501.1 to 593.3 ps, slices'
+flops 536.2 to 568.0 ps. figures-gray: 36 buses pass at SS and FF.
+figures-area: channels 9.906 to 9.954 um, strip utilization 21.6%, SLVT
+6.1% (top) and 12.3% (all). Scan shift: SCAN SHIFT PASS, 60,997 flops,
+65,756 cycles. Idle power was not measured: its Verilator build of the
+netlists was killed (signal 9) while memory was short beside the routing
+runs.
+
+Whole sign-off run of eco_post (signoff 1.6d, --record)::
+
+    FAIL  slack        setup/func/SS: -0.013575 ns, u_combiner.engine_channel[0]$_SDFFE_PN0P_/QN to
+                       u_combiner.previous_b[1][12]$_DFFE_PP_/D; 35 of 12815 endpoints miss
+                       hold/func/FF: -2e-05 ns, u_combiner.entry_index[1][44]$_DFFE_PP_/QN to
+                       u_spatial_dft.beam_bus[148]$_DFFE_PP_/SI; 1 endpoint
+    PASS  lock, size, structure, placement, crossings, bench, design, parasitics, grid,
+          electrical, corners, coverage, clocks, constrained, exceptions, sdc, power,
+          macros, equiv, gatesim, ir, rtl, routing, mutants (2609 s), drc, levels, goals
+    SIGNOFF FAIL peacock_bae (not signed off): 28 passed; failed: slack
+
+The ECO met setup by 11.9 ps on its own estimate of the 483 rerouted nets
+and the delay buffers' new nets, and missed it by 13.6 ps once they were
+routed: the estimate was about 25 ps short. The last timing round
+(flow/peacock_bae/eco_final.tcl) repairs on the extracted wires of eco_post
+with a setup margin of 25 ps and changes no clock.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - eco_fix_2
+     - top_route_6 (eco_fix)
+     - eco_post
+   * - setup (SS)
+     - -19.1 ps
+     - -16.1 ps
+     - -13.6 ps
+   * - hold (FF)
+     - +2.3 ps
+     - +5.6 ps
+     - -0.02 ps
+   * - core_clk insertion, skew
+     - 590.0 ps, 91.1 ps
+     - 593.2 ps, 124.2 ps
+     - 593.3 ps, 92.2 ps
+   * - clock pin slew (TT)
+     - 133.0 ps on 23 pins
+     - passes (36.9 ps)
+     - passes
+   * - slew pins (SS)
+     - 17
+     - 2
+     - 0
+   * - IR drop VDD / VSS
+     - 1.66% / 1.39%
+     - 1.25% / 1.33% (SRAM floor)
+     - passes
+   * - DRC
+     - 8 (M6.W.3)
+     - 0
+     - 0
+   * - hold buffers (tree step)
+     - 6,166
+     - 4,108
+     - 

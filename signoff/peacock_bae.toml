@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/peacock_bae/results/asap7/peacock_bae/base/1_2_yosys.v"
-odb = "build/peacock_bae/results/asap7/peacock_bae/eco_post/6_final.odb"
-gds = "build/peacock_bae/results/asap7/peacock_bae/eco_post/6_final.gds"
+odb = "build/peacock_bae/results/asap7/peacock_bae/eco_final/6_final.odb"
+gds = "build/peacock_bae/results/asap7/peacock_bae/eco_final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -11,7 +11,8 @@ VVP ?= vvp
 
 # Newest database of a level, from its closing ECO back to placed
 shift_results = $(shift_build)/$(1)/results/asap7/$(1)/base
-shift_database = $(firstword $(wildcard $(shift_build)/$(1)/results/asap7/$(1)/eco_post/6_final.odb \
+shift_database = $(firstword $(wildcard $(shift_build)/$(1)/results/asap7/$(1)/eco_final/6_final.odb \
+	$(shift_build)/$(1)/results/asap7/$(1)/eco_post/6_final.odb \
 	$(shift_build)/$(1)/results/asap7/$(1)/eco_fix/6_final.odb \
 	$(addprefix $(call shift_results,$(1))/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
