@@ -287,3 +287,21 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0 (router)
      - 
+   * - top_route_6 (in top_route_6)
+     - peacock_bae
+     - rebuilt from synthesis on slice_route_5, closing ECO from the global route, GDS, whole sign-off run
+     - -16.1 (SS, signed off)
+     - 
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 6,330
+   * - eco_post (in top_route_6)
+     - peacock_bae
+     - clock leaf balancing and timing ECO on the routed database, whole sign-off run
+     - -13.6 (SS, signed off)
+     - 
+     - -0.02 (FF)
+     - 0
+     - 0
+     - 
