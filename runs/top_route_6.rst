@@ -189,3 +189,32 @@ with a setup margin of 25 ps and changes no clock.
      - 6,166
      - 4,108
      - 
+
+Last timing round (eco_final, commit 31bdc4f)
+---------------------------------------------
+
+::
+
+    on the extracted wires of eco_post: setup -13.58 ps, hold -0.02 ps (as sign-off)
+    repair_timing: 97 setup endpoints repaired, 72 hold buffers
+    after repair: setup +24.96 ps, hold +10.03 ps
+    eco: wires of 364 nets taken off for rerouting
+    detailed route: 1,112 / ... / 204 / 0 violations (62 minutes beside the sign-off run)
+
+figures-clock on eco_final: core_clk insertion 593.3 ps, skew 92.2 ps (top
+flops 501.2 to 593.3 ps), both within their limits.
+
+Flat timing of eco_post (figures-flat, before this round): func setup
+-40.3 ps at SS on 36 endpoints, hold -0.1 ps at FF on 1; shift passes at SS
+and FF; every driver has whole parasitics. The worst setup path is the
+ring_rst_n port into slice 7 under the 800 ps bound on the reset
+distribution: 840 ps through 14 buffers, most of them put in by the 90 um
+wire limit of the global-route ECO. The top-only run does not see this
+path, because it stops at the slice's pin with the slice's own budget.
+
+Flat timing of eco_final (figures-flat on its sign-off run's netlist and
+parasitics): func setup -40.5 ps at SS on 1 endpoint, the same reset path;
+func hold +15.1 ps (SS) and +8.4 ps (FF); shift setup +402.2 and +604.4 ps,
+hold +28.1 and +10.2 ps (SS and FF). The reset distribution to the slices
+needs repeaters sized for distance rather than for the wire limit; this is
+listed for the next build.
