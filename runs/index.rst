@@ -305,3 +305,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 
+   * - eco_final (in top_route_6)
+     - peacock_bae
+     - last timing round on the routed database, whole sign-off run: SIGNOFF PASS
+     - +19.6 (SS, signed off)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 6,397

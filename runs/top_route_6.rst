@@ -218,3 +218,35 @@ func hold +15.1 ps (SS) and +8.4 ps (FF); shift setup +402.2 and +604.4 ps,
 hold +28.1 and +10.2 ps (SS and FF). The reset distribution to the slices
 needs repeaters sized for distance rather than for the wire limit; this is
 listed for the next build.
+
+Whole sign-off run of eco_final (signoff 1.6d, --record, commit 6d0be75's
+configuration)::
+
+    PASS  slack        setup +19.6 ps (SS), hold +9.0 ps (FF), every mode and corner
+    PASS  clocks       clock pin slew 51.5 ps worst (TT), port skew 17.4 ps
+    PASS  ir           drop/VDD 1.2501 %, drop/VSS 1.3283 % (at most 1.5)
+    PASS  drc, lvs, routing, electrical, macros, power (170.4 mW), mutants (90% / 80%),
+          equiv, gatesim, rtl, and the rest
+    SIGNOFF PASS peacock_bae: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+figures-area on eco_final: strip utilization 21.7%, SLVT 6.3% (top) and
+12.3% (all), channels 9.906 to 9.954 um.
+
+.. list-table:: eco_final against the first routed build
+   :header-rows: 1
+
+   * - Figure
+     - top_route_6 (eco_fix)
+     - eco_final
+   * - setup (SS) / hold (FF)
+     - -16.1 / +5.6 ps
+     - +19.6 / +9.0 ps
+   * - core_clk insertion, skew
+     - 593.2 ps, 124.2 ps
+     - 593.3 ps, 92.2 ps
+   * - placed cells
+     - 46,543
+     - 46,849
+   * - sign-off
+     - FAIL (slack, electrical)
+     - PASS, 29 checks
