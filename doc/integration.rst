@@ -11,10 +11,13 @@ eight IQ logger SRAMs fill a strip along the north edge, and the three
 delay-line SRAMs stand in a column at the east end of the slice row. The block
 routes signals on M1 to M7 and takes its supply on M7 straps.
 
-The slice is signed off (run slice_route_5, SIGNOFF PASS in 27 checks). The
-top is not signed off, and its final sign-off run is in progress. Figures of
-the top in this guide come from its latest routed database, eco_fix_2, and
-each one that the final run will replace is marked.
+Both levels are signed off: the slice in run slice_route_5 (SIGNOFF PASS in
+27 checks) and the top in run eco_final (SIGNOFF PASS in 29 checks, see the
+run record of the rebuilt top). Figures of the top that are marked with run
+eco_fix_2 come from the earlier routed database and have not yet been
+measured again on eco_final; the outline, the slice positions and the pins
+did not change between the two builds, while the clock, drop and timing
+figures did (the README's targets table gives the eco_final values).
 
 Outline
 -------
@@ -1000,41 +1003,19 @@ timing for capture cycles.
 What was not checked
 --------------------
 
-The top has not passed sign-off. The whole sign-off run of eco_fix_2 (commit
-1edbf29), with the checks run again on that database after its clock nets
-were renamed, fails the checks below.
+The top passes sign-off in run eco_final. The checks that failed on the
+earlier eco_fix_2 and the fix for each are in the run record of the rebuilt
+top. Setup (+19.6 ps at SS) and several paths into the SRAMs rest on the
+SRAMs' typical-only views and are estimates.
 
-.. list-table:: Failed sign-off checks of the top (run eco_fix_2; to be replaced by the final run)
-   :header-rows: 1
+The project's own figures on eco_final miss two targets:
 
-   * - Check
-     - Result on eco_fix_2
-   * - slack
-     - setup -19.1 ps at SS on 1 endpoint, a logger SRAM's read data into the
-       log sender. Hold passes (+2.3 ps)
-   * - electrical
-     - 17 pins over the slew limit at SS, 1 at TT and at FF
-   * - clocks
-     - clock pin slew 133.0 ps at TT on 23 pins, against 60 ps
-   * - ir
-     - 1.66% on ``VDD``, against 1.5%
-   * - drc
-     - M6.W.3 on 8 spots of the core clock trunk
-   * - macros
-     - the top was placed on the slice's abstract of slice_route_3, and its
-       layout carries the slice of slice_route_5, which has one more pair of
-       supply straps
-
-The project's own figures on eco_fix_2 miss three more targets
-(run eco_fix_2; to be replaced by the final run):
-
-* flat timing of the slices and the top, setup -32.6 ps at SS on 10
-  endpoints and hold -13.5 ps at FF on 11, read with 13 trunk nets partly
-  open and therefore not final. Shift mode passes.
+* flat timing of the slices and the top, setup -40.5 ps at SS on one
+  endpoint, the ring_rst_n port into slice 7 under its 800 ps bound. Hold
+  and shift mode pass.
 * the top's utilization over the north strip and the delay-line column,
-  21.1% against 53%, which is out of reach by the derivation in the
+  21.7% against 53%, which is out of reach by the derivation in the
   Peacock-BAE design plan, section Sizes.
-* the channels between slices, up to 10.002 um against at most 10 um.
 
 The sign-off of both levels does not cover:
 
@@ -1050,13 +1031,13 @@ The sign-off of both levels does not cover:
 * ``ring_clk`` insertion and skew, for which the specification sets no
   limit.
 
-These were not run on eco_fix_2: the scan shift simulation through every
-chain (it passed on the earlier eco_fix_1 with 60,586 flops in 13 chains),
-idle power (14.0% of full load on eco_fix_1, limit 15%), and the hand-off
-views, which must be written from the final run. Clock insertion was
-measured at SS for the slices' flops, while at FF only the mean arrival at
-the top's registers and the arrival at the slices' pins were measured. The
-insertion figures leave out the SRAMs' clock pins.
+Scan shift passed through all 13 chains of the top with its slices on
+eco_post and eco_final (60,997 flops, 65,756 cycles). Idle power was not
+measured on the new build (14.0% of full load on eco_fix_1, limit 15%), and
+the hand-off views have not been written from eco_final. Clock insertion
+was measured at SS for the slices' flops, while at FF only the mean arrival
+at the top's registers and the arrival at the slices' pins were measured.
+The insertion figures leave out the SRAMs' clock pins.
 
 The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical-only
 timing and power model, so these figures are estimates:
@@ -1065,16 +1046,17 @@ timing and power model, so these figures are estimates:
   FF. The worst setup path of eco_fix_2, from a logger SRAM's read data, is
   one of them (run eco_fix_2; to be replaced by the final run).
 * the SRAMs' share of the power on the workload and of the static drop.
-  The top's sign-off configuration adds no SRAM power to the drop analysis,
-  and the runs do not record the SRAMs' own power, so it was not checked
-  that they drew the 2 mW and 4 mW that the specification assumes.
+  Their Liberty power on the workload is about 0.14 mW each, so the top's
+  sign-off configuration adds the difference to 2 mW (256x64) and 4 mW
+  (256x128) to each memory in the drop analysis, as the specification
+  assumes.
 
 Sources of the figures
 ----------------------
 
-Every figure of the top comes from run eco_fix_2, the database of the top's
-closing ECO (commit 22dbc13, on the slice views of slice_route_3, with the
-slice layout of slice_route_5). The measurements made for this guide read
+Figures of the top marked with run eco_fix_2 come from the database of the
+earlier closing ECO (commit 22dbc13, on the slice views of slice_route_3,
+with the slice layout of slice_route_5); the rest come from eco_final. The measurements made for this guide read
 that database after its clock nets were renamed, which changed names only.
 Figures of the slice come from slice_route_5 (slice flow of commit 401a9c7).
 Sign-off results, power, drop and timing come from the whole sign-off runs
