@@ -48,14 +48,14 @@ is not released.
 | Port-register skew, top | within 49 ps of the mean | 17.4 ps worst (clocks check) | eco_final, signoff |
 | Clock pin slew, top | <= 60 ps (TT) | 51.5 ps worst (clocks check) | eco_final, signoff |
 | rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps; 143.8 ps and 23.5 ps over all eight placements | figures-clock |
-| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps) | figures-gray on slice_route_5 and eco_fix_2 (Gray pointer skew record in runs) |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps) | figures-gray on slice_route_5 and eco_final (Gray pointer skew record in runs) |
 | Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all 6 rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of eco_fix_2 and slice_route_5 (Lane realignment record in runs) |
 | SLVT share | <= 25% of cells | slice 13.0%, top 6.3%, all 12.3% | figures-area on eco_final |
 | Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | slice_route_5, eco_final, signoff |
 | Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | signoff |
 | Coverage | 90% lines and branches | slice and top pass (signoff coverage) | slice_route_5, eco_final |
 | Mutants caught (all / control) | 85% / 70% | slice passes (slice_route_5 run); top 90% / 80%, with the bench's reset cases | signoff mutants, eco_final |
-| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains; top with its slices 60,997 flops in 13 chains, SCAN SHIFT PASS in 65,756 cycles | scan-shift on eco_post |
+| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains; top with its slices 60,997 flops in 13 chains, SCAN SHIFT PASS in 65,756 cycles | scan-shift on eco_post and eco_final |
 | Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | four-state |
 | Idle power (standard cells, TT) | <= 15% of full load | slice 1.97 of 16.57 mW, 11.9% (slice_route_5); top not measured on the new build (the Verilator build was killed for memory beside the routing runs; 14.0% on the earlier eco_fix_1) | idle-power |
 
