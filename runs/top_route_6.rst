@@ -250,3 +250,10 @@ figures-area on eco_final: strip utilization 21.7%, SLVT 6.3% (top) and
    * - sign-off
      - FAIL (slack, electrical)
      - PASS, 29 checks
+
+Idle power of eco_final (make idle-power LEVEL=peacock_bae): the idle
+simulation passed (every lane aligned at 1,703 ns, no report or log words in
+the window), but the power step stopped as it must on 3 driven nets without
+parasitics in the flow's 6_final.spef (the local taps clock_local_0 to 2),
+so no figure was measured. Two earlier attempts were killed for memory
+beside the routing runs.

@@ -57,7 +57,7 @@ is not released.
 | Mutants caught (all / control) | 85% / 70% | slice passes (slice_route_5 run); top 90% / 80%, with the bench's reset cases | signoff mutants, eco_final |
 | Scan chains | every flop in a chain | slice 6,923 flops in 6 chains; top with its slices 60,997 flops in 13 chains, SCAN SHIFT PASS in 65,756 cycles | scan-shift on eco_post and eco_final |
 | Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | four-state |
-| Idle power (standard cells, TT) | <= 15% of full load | slice 1.97 of 16.57 mW, 11.9% (slice_route_5); top not measured on the new build (the Verilator build was killed for memory beside the routing runs; 14.0% on the earlier eco_fix_1) | idle-power |
+| Idle power (standard cells, TT) | <= 15% of full load | slice 1.97 of 16.57 mW, 11.9% (slice_route_5); top not measured on eco_final (its power step stopped on 3 local-tap clock nets without parasitics in the flow's SPEF; 14.0% on the earlier eco_fix_1) | idle-power |
 
 ## What is closed and what is open
 
