@@ -289,7 +289,8 @@ peacock_bae.eco_post: peacock_bae.eco_fix
 # Last timing round on the routed top, after the clock round: the same
 # steps without the clock changes, in the variant "eco_final"
 final_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_final
-digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/extract.tcl)
+digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/extract.tcl \
+	constraints/peacock_bae.budget.sdc)
 .PHONY: peacock_bae.eco_final
 peacock_bae.eco_final: peacock_bae.eco_post
 	$(call run_stage,peacock_bae,eco_final,$(digest.peacock_bae.eco_final),$(final_results)/6_final.gds,\
@@ -329,20 +330,34 @@ views: lane_slice.views peacock_bae.views
 # figures, scan shift of both levels, the four-state reset run and idle
 # power of both levels. The top's run reads the slice's report from its
 # --out folder. The target fails unless both levels pass and every project
-# check after the figures passes; the figures' own misses are in their logs.
-.PHONY: signoff
-signoff: lane_slice.finish
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/lane_slice.toml --out $(BUILD)/signoff/lane_slice -j 8 | tee $(BUILD)/signoff/lane_slice.log || true
-	$(MAKE) --no-print-directory peacock_bae.eco_final
-	signoff run signoff/peacock_bae.toml --out $(BUILD)/signoff/peacock_bae -j 8 | tee $(BUILD)/signoff/peacock_bae.log || true
+# check passes; the figures' own misses are in their logs.
+# The parts are targets of their own, so that under make -j the slice's run
+# goes beside the top's last flow stages, and the project checks beside the
+# top's run. SIGNOFF_RECORD names the levels whose run writes its figures
+# to the record (runs/signoff.csv) instead of comparing with it.
+SIGNOFF_RECORD ?=
+SIGNOFF_JOBS.lane_slice ?= 6
+SIGNOFF_JOBS.peacock_bae ?= 8
+signoff_run = mkdir -p $(BUILD)/signoff && \
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS.$(1)) \
+	  $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) | tee $(BUILD)/signoff/$(1).log || true
+.PHONY: signoff signoff-lane_slice signoff-peacock_bae signoff-figures signoff-checks
+signoff-lane_slice: lane_slice.finish
+	$(call signoff_run,lane_slice)
+signoff-peacock_bae: signoff-lane_slice peacock_bae.eco_final
+	$(call signoff_run,peacock_bae)
+# Flat timing reads what both runs write
+signoff-figures: signoff-peacock_bae
 	$(MAKE) --no-print-directory -k figures || true
+signoff-checks: lane_slice.finish peacock_bae.eco_final
+	mkdir -p $(BUILD)/signoff
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
 	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae"; do \
 	  log=$(BUILD)/signoff/$$(echo $$check | tr ' =' '__').log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($$log)"; fi; \
 	done | tee $(BUILD)/signoff/project_checks.txt
+signoff: signoff-lane_slice signoff-peacock_bae signoff-figures signoff-checks
 	tail -n1 $(BUILD)/signoff/lane_slice.log $(BUILD)/signoff/peacock_bae.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/lane_slice.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/peacock_bae.log

@@ -9,7 +9,7 @@ gds = "build/peacock_bae/results/asap7/peacock_bae/eco_final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/peacock_bae.func.sdc"]
+sdc = ["constraints/peacock_bae.func.sdc", "constraints/peacock_bae.budget.sdc"]
 
 [[mode]]
 name = "shift"

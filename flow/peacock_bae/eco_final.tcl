@@ -6,6 +6,10 @@ load_design 6_eco_start.odb 6_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+# The top's budgets on the reset paths into the slices, which flat timing
+# of the earlier rounds found over their 800 ps bound (ring_rst_n into
+# slice 7 through the global-route ECO's wire repeaters)
+read_sdc $::env(PROJECT_ROOT)/constraints/peacock_bae.budget.sdc
 set block [ord::get_db_block]
 source $::env(LEVEL_DIR)/fastroute.tcl
 
@@ -15,6 +19,11 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -max
 report_worst_slack -min
+set reset_pins [get_pins -quiet {u_slice*/core_rst_n u_slice*/rx_rst_n u_slice*/ring_rst_n}]
+if {[llength $reset_pins] != 24} {
+  utl::error FLW 78 "eco: expected 24 slice reset pins, found [llength $reset_pins]"
+}
+report_checks -path_delay max -to $reset_pins -format end -group_path_count 24
 
 # Note where every cell stands
 set before {}
@@ -31,6 +40,7 @@ repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -to $reset_pins -format end -group_path_count 24
 
 # Legalize only the new and resized cells
 set locked {}

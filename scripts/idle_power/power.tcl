@@ -116,15 +116,17 @@ if {$flat} {
   progress "read $::env(IDLE_POWER_SLICE_SPEF) for each slice"
 }
 
-# Require parasitics on every driven net
+# Require parasitics on every driven net that has a load
 # The tree builder's dummy loads (clkload*) drive no net, so they are listed
-# as unannotated and are skipped here.
+# as unannotated and are skipped here. A net whose only pin is its driver
+# has no wire to extract; each one is named, and counted apart.
 set parasitics $::env(IDLE_POWER_FIGURES).parasitics
 report_parasitic_annotation -report_unannotated > $parasitics
 set channel [open $parasitics]
 set reports 0
 set unannotated 0
 set unconnected 0
+set unloaded 0
 while {[gets $channel line] >= 0} {
   if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
     incr reports
@@ -136,8 +138,12 @@ while {[gets $channel line] >= 0} {
     if {$pin eq ""} {
       give_up "the parasitic annotation report names $name, which is not in the design"
     }
-    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
       incr unconnected
+    } elseif {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+      incr unloaded
+      puts "no load on the net of $name, so no parasitics"
     } else {
       incr unannotated
       if {$unannotated <= 10} {
@@ -155,7 +161,7 @@ if {$reports != 2} {
 if {$unannotated > 0} {
   give_up "$unannotated driven nets without parasitics from $::env(IDLE_POWER_SPEF)"
 }
-progress "parasitics on every driven net ($unconnected drivers with no net)"
+progress "parasitics on every driven net with a load ($unconnected drivers with no net, $unloaded nets with no load)"
 
 # Annotate the simulated activity
 read_saif -scope $::env(IDLE_POWER_SCOPE) $::env(IDLE_POWER_SAIF)
