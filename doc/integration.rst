@@ -13,11 +13,8 @@ routes signals on M1 to M7 and takes its supply on M7 straps.
 
 Both levels are signed off: the slice in run slice_route_5 (SIGNOFF PASS in
 27 checks) and the top in run eco_final (SIGNOFF PASS in 29 checks, see the
-run record of the rebuilt top). Figures of the top that are marked with run
-eco_fix_2 come from the earlier routed database and have not yet been
-measured again on eco_final; the outline, the slice positions and the pins
-did not change between the two builds, while the clock, drop and timing
-figures did (the README's targets table gives the eco_final values).
+run record of the rebuilt top). Figures of the top come from eco_final
+unless a table names another run.
 
 Outline
 -------
@@ -32,7 +29,7 @@ Outline
    * - ``peacock_bae``
      - 908.118 x 211.140
      - 191,740
-     - (run eco_fix_2; to be replaced by the final run)
+     - eco_final
    * - ``lane_slice``
      - 92.286 x 138.240
      - 12,758
@@ -40,26 +37,25 @@ Outline
 
 Coordinates below are in um from the die's lower left corner. The core
 starts 0.54 um inside every edge of the die, which leaves one row pair for
-pin access. From south to north, the top has three parts
-(run eco_fix_2; to be replaced by the final run):
+pin access. From south to north, the top has three parts (run eco_final):
 
 * a band of rows from y 0.54 to 3.79 that holds the lane ports' buffers,
 * the slice row from y 3.8 to 142.0, with slices 0 to 7 from west to east in
-  lane order, all in R0, and channels of 9.954 to 10.002 um between them.
+  lane order, all in R0, and channels of 9.906 to 9.954 um between them.
   The channels are kept free of cells and carry top-level wires only,
 * the north strip from y 142.0 to 210.6 (68.57 um high). Next to the slices
   it holds a band of rows for the spatial transform and the element and beam
   bus registers, which are centred on the boundary of slices 3 and 4. The
   logger SRAMs stand against the north edge, element k's SRAM above slice k.
 
-The delay-line column lies east of slice 7, from x 808.8 to the core's edge
+The delay-line column lies east of slice 7, from x 808.5 to the core's edge
 at 907.6. Its three 256x128 SRAMs stand upright at its foot (y 3.8 to 87.8),
 each with a 16 um channel to its west, and their pins face west towards the
 combiner. The logger SRAMs of slices 0 to 3 are mirrored (MY) and those of
 slices 4 to 7 are not (R0), so that their pins face the transform. No SRAM is
 turned by 90 degrees.
 
-.. list-table:: Macros of the top, in um from the die's lower left corner (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Macros of the top, in um from the die's lower left corner (run eco_final)
    :header-rows: 1
 
    * - Instance
@@ -75,37 +71,37 @@ turned by 90 degrees.
    * - ``u_slice1``
      - ``lane_slice``
      - R0
-     - 102.9 to 195.2
+     - 102.8 to 195.1
      - 3.8 to 142.0
    * - ``u_slice2``
      - ``lane_slice``
      - R0
-     - 205.2 to 297.4
+     - 205.0 to 297.3
      - 3.8 to 142.0
    * - ``u_slice3``
      - ``lane_slice``
      - R0
-     - 307.4 to 399.7
+     - 307.2 to 399.5
      - 3.8 to 142.0
    * - ``u_slice4``
      - ``lane_slice``
      - R0
-     - 409.7 to 502.0
+     - 409.5 to 501.8
      - 3.8 to 142.0
    * - ``u_slice5``
      - ``lane_slice``
      - R0
-     - 512.0 to 604.3
+     - 511.7 to 604.0
      - 3.8 to 142.0
    * - ``u_slice6``
      - ``lane_slice``
      - R0
-     - 614.3 to 706.5
+     - 614.0 to 706.3
      - 3.8 to 142.0
    * - ``u_slice7``
      - ``lane_slice``
      - R0
-     - 716.5 to 808.8
+     - 716.2 to 808.5
      - 3.8 to 142.0
    * - ``u_iq_logger.g_memory[0].u_sram.u_mem``
      - ``fakeram_256x64``
@@ -175,7 +171,7 @@ and west edges. Each pin is 0.024 um wide and reaches 0.192 um into the die
 from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 ``rx_rstN_n`` between the two halves of the word.
 
-.. list-table:: Lane pins of the top, x of the pin centres in um (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Lane pins of the top, x of the pin centres in um (run eco_final)
    :header-rows: 1
 
    * - Lane
@@ -190,41 +186,41 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
      - 47.8
    * - 1
      - south, M5
-     - 127.0 to 171.0
+     - 126.9 to 170.9
      - 147.9
-     - 150.1
+     - 150.0
    * - 2
      - south, M5
-     - 229.3 to 273.3
-     - 250.2
-     - 252.3
+     - 229.1 to 273.2
+     - 250.1
+     - 252.2
    * - 3
      - south, M5
-     - 331.5 to 375.6
-     - 352.5
-     - 354.6
+     - 331.4 to 375.4
+     - 352.3
+     - 354.4
    * - 4
      - south, M5
-     - 433.8 to 477.9
-     - 454.8
-     - 456.9
+     - 433.6 to 477.7
+     - 454.6
+     - 456.7
    * - 5
      - south, M5
-     - 536.1 to 580.2
-     - 557.1
-     - 559.2
+     - 535.8 to 579.9
+     - 556.8
+     - 558.9
    * - 6
      - south, M5
-     - 638.4 to 682.4
-     - 659.3
-     - 661.5
+     - 638.1 to 682.1
+     - 659.1
+     - 661.2
    * - 7
      - south, M5
-     - 740.7 to 784.7
-     - 761.6
-     - 763.7
+     - 740.3 to 784.4
+     - 761.3
+     - 763.4
 
-.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run eco_final)
    :header-rows: 1
 
    * - Port
@@ -325,7 +321,7 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 
 ``core_clk`` and ``core_rst_n`` stand on the north edge above the boundary of
 slices 3 and 4, where the core clock tree starts, at x 405.7 and 403.7
-(run eco_fix_2; to be replaced by the final run). Bring ``core_clk`` to that
+(run eco_final). Bring ``core_clk`` to that
 point. The log stream leaves over the middle of the slice row and the report
 stream over its eastern part. The ring enters on the west edge level with the
 strip and leaves on the east edge above the delay-line column. The test ports
@@ -493,7 +489,7 @@ arrival is the one that the port budgets count from (see Port budgets). It
 lies midway between the early and the late arrival and is taken over the
 top's own registers.
 
-.. list-table:: Clock insertion (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Clock insertion (run eco_final)
    :header-rows: 1
 
    * - Port
@@ -503,9 +499,9 @@ top's own registers.
      - Mean arrival at FF
    * - ``core_clk``
      - 5,556 in the top, 5,797 in each slice
-     - 498.8 to 590.0 ps (skew 91.1 ps)
-     - 494.1 ps
-     - 367.2 ps
+     - 501.2 to 593.3 ps (skew 92.2 ps)
+     - 482.7 ps
+     - 355.6 ps
    * - ``rx_clkN``
      - 1,077 in slice N
      - 120.0 to 143.8 ps
@@ -513,9 +509,9 @@ top's own registers.
      - none in the top
    * - ``ring_clk``
      - 65 in the top, 63 in each slice
-     - 156.6 to 728.6 ps
-     - 679.1 ps
-     - 471.9 ps
+     - 155.3 to 727.8 ps
+     - 678.4 ps
+     - 471.5 ps
 
 Balance your tree to the mean arrival. The registers on your side of the
 stream and ring paths should see the clock edge at the port's edge plus the
@@ -534,7 +530,7 @@ through a spine of repeaters along the row, each slice's ``ring_clk`` pin, so
 its arrival grows from slice 0 to slice 7. No insertion or skew limit applies
 to ``ring_clk``.
 
-.. list-table:: Arrival at the slices' clock pins, late, in ps (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Arrival at the slices' clock pins, late, in ps (run eco_final)
    :header-rows: 1
 
    * - Slice
@@ -543,45 +539,45 @@ to ``ring_clk``.
      - ``rx_clkN`` at the slice's flops, SS
      - ``ring_clk`` SS / FF
    * - 0
-     - 335.9 / 260.4
+     - 319.6 / 247.6
      - 12.8 / 6.2
      - 120.0 to 143.5
-     - 81.9 / 52.8
+     - 80.5 / 51.4
    * - 1
-     - 335.5 / 260.6
+     - 320.3 / 247.9
      - 12.7 / 6.2
      - 120.0 to 143.5
-     - 153.8 / 107.4
+     - 162.3 / 115.0
    * - 2
-     - 327.3 / 253.9
+     - 315.5 / 243.0
      - 12.8 / 6.2
      - 120.0 to 143.5
-     - 218.4 / 154.4
+     - 228.0 / 163.1
    * - 3
-     - 323.2 / 249.7
+     - 314.4 / 242.1
      - 12.7 / 6.2
      - 120.0 to 143.5
-     - 281.6 / 199.8
+     - 295.5 / 212.4
    * - 4
-     - 326.6 / 252.6
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 344.2 / 244.9
-   * - 5
-     - 328.2 / 254.1
-     - 13.1 / 6.5
+     - 320.7 / 248.2
+     - 13.0 / 6.4
      - 120.3 to 143.8
-     - 404.4 / 287.6
+     - 358.5 / 257.8
+   * - 5
+     - 320.7 / 247.9
+     - 12.7 / 6.2
+     - 120.0 to 143.5
+     - 422.1 / 303.9
    * - 6
-     - 334.1 / 258.6
+     - 314.4 / 240.9
      - 12.7 / 6.2
      - 120.0 to 143.5
-     - 466.3 / 331.0
+     - 487.1 / 351.0
    * - 7
-     - 340.7 / 264.0
+     - 314.3 / 240.6
      - 12.7 / 6.2
      - 120.0 to 143.5
-     - 529.0 / 377.2
+     - 545.6 / 394.4
 
 Port budgets
 ------------
@@ -689,7 +685,7 @@ pitch) and M7 straps (0.544 um wide at a 10.8 um pitch) over the whole block.
 Only the M7 straps are pins. Each slice's M5 straps join the M6 straps above
 them, and each SRAM's M4 pins join the M5 straps above them.
 
-.. list-table:: Supply pins of the top, vertical straps in um (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Supply pins of the top, vertical straps in um (run eco_final)
    :header-rows: 1
 
    * - Net
@@ -729,21 +725,19 @@ The drop analysis runs at TT on the power of the bench's sustained workload.
    * - Figure
      - Limit
      - Slice (slice_route_5)
-     - Top with its slices (eco_fix_2)
+     - Top with its slices (eco_final)
    * - Drop on ``VDD``
      - 0.5% slice, 1.5% top
      - 0.38%
-     - 1.66%, 11.6 mV at a local clock tap's buffer
-       (run eco_fix_2; to be replaced by the final run)
+     - 1.25%, 8.75 mV in slice 5 at (558.6, 72.9)
    * - Drop on ``VSS``
      - 0.5% slice, 1.5% top
      - 0.35%
-     - within 1.5%, figure not recorded
-       (run eco_fix_2; to be replaced by the final run)
+     - 1.33%, 9.30 mV in slice 7 at (762.9, 72.9)
    * - Power on the workload, TT
      -
      - 15.69 mW
-     - 142.68 mW (run eco_fix_2; to be replaced by the final run)
+     - 170.4 mW, the SRAMs at their Liberty power
 
 For the drop analysis the specification assumes that each 256x64 SRAM draws
 at least 2 mW and each 256x128 at least 4 mW.
@@ -891,7 +885,7 @@ Within a slice the chains hold 1,447, 1,448, 1,448 and 1,448 core flops,
 (``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``) are on
 the west edge.
 
-.. list-table:: Scan chains of the top (run eco_fix_2; to be replaced by the final run)
+.. list-table:: Scan chains of the top (run eco_final)
    :header-rows: 1
 
    * - Input
@@ -981,7 +975,7 @@ the west edge.
 
 The top holds 60,997 flops in its 13 chains, and the longest chain has
 12,972, so one load takes 12,972 shift cycles, 129.7 us at 100 MHz
-(run eco_fix_2; to be replaced by the final run).
+(run eco_final).
 
 To shift:
 
@@ -1043,8 +1037,9 @@ The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical-only
 timing and power model, so these figures are estimates:
 
 * every setup and hold figure on a path into or out of an SRAM, at SS and at
-  FF. The worst setup path of eco_fix_2, from a logger SRAM's read data, is
-  one of them (run eco_fix_2; to be replaced by the final run).
+  FF. The worst hold path of eco_final, +9.0 ps at FF into a logger SRAM's
+  data pins, is one of them; its worst setup path (+19.6 ps at SS, from
+  ``rpt_ready`` into the report stream's skid register) is not.
 * the SRAMs' share of the power on the workload and of the static drop.
   Their Liberty power on the workload is about 0.14 mW each, so the top's
   sign-off configuration adds the difference to 2 mW (256x64) and 4 mW
@@ -1054,25 +1049,23 @@ timing and power model, so these figures are estimates:
 Sources of the figures
 ----------------------
 
-Figures of the top marked with run eco_fix_2 come from the database of the
-earlier closing ECO (commit 22dbc13, on the slice views of slice_route_3,
-with the slice layout of slice_route_5); the rest come from eco_final. The measurements made for this guide read
-that database after its clock nets were renamed, which changed names only.
-Figures of the slice come from slice_route_5 (slice flow of commit 401a9c7).
-Sign-off results, power, drop and timing come from the whole sign-off runs
-recorded in the run records Slice on its outline goal and Top on the shrunk
-slices with its own core_clk tree, and from the README's section Targets and
-results.
+Figures of the top come from eco_final, the last timing round on the
+rebuilt top (slice views and layout of slice_route_5). Figures of the slice
+come from slice_route_5 (slice flow of commit 401a9c7). Sign-off results,
+power, drop and timing come from the whole sign-off runs recorded in the run
+records Slice on its outline goal and Top on the shrunk slices with its own
+core_clk tree, and from the README's section Targets and results.
 
 The other tables were generated or measured for this guide:
 
 * The macro, pin, supply and chain tables were generated by
   ``scripts/integration/layout_tables.tcl`` from the routed databases of
-  slice_route_5 and eco_fix_2.
+  slice_route_5 and eco_final.
 * The clock insertion tables come from ``scripts/figures/clock.tcl`` (late
-  arrivals at SS, with sign-off's SS parasitics of eco_fix_2) and from
+  arrivals at SS, with sign-off's SS parasitics of eco_final) and from
   ``scripts/integration/clock_reference.tcl`` (mean arrivals and pin
-  arrivals at SS and FF, with sign-off's SS and FF parasitics).
+  arrivals at SS and FF, with sign-off's SS and FF parasitics of
+  eco_final).
 
 To generate the tables again, run from the project's root. The slice goes
 first, because the top's chain lengths include the slices'. INTEGRATION_NOTE
