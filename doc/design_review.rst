@@ -6,18 +6,27 @@ and again later from the requirements and the plan alone. Rows 20 to 23 come
 from a review of the plan change made after the first full pass (corrected
 sizes, outline goals and the top's clock plan). Each row gives the
 failing case that was shown, its severity, the fix now in the specification
-(or the reason for none), and the test or run that covers it. Bench runs are
-named by their ``+test`` plusarg.
+(or the reason for none), the test or run that covers it, and its state.
+
+The state is that of the final databases, slice_route_5 for the slice and
+eco_final for the top, as their run records give it. A row is closed when
+its test or run passes there, and a listed miss when its figure and cause
+stand in sign-off's pending list. No row is open. Bench runs are named by
+their ``+test`` plusarg. Every one of them runs in the bench check of both
+levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
+on eco_final (29 checks), so a row covered by bench runs alone is closed
+by those two runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 20
+   :widths: 4 24 8 24 20 20
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - A 16-entry elastic buffer overflows when the reference lane is late in
        the skew range and a restarted lane is early: the start sample waits
@@ -27,7 +36,13 @@ named by their ``+test`` plusarg.
      - 32 entries with 6-bit Gray pointers. The wait bound is derived with
        every latency term and ``RELEASE_DELAY`` is limited to 48 to 80.
      - ``realign`` (restarts at both ends of the range, with drift, zero
-       overflows)
+       overflows); the realignment record, seeds 1 to 5 on RTL and on the
+       netlists of eco_fix_2 and slice_route_5
+     - closed for overflow: none in any seed, largest fill 19 of 32
+       (testbench estimate). The record is a listed miss
+       (``realign_record``), because in seeds 1 and 5 every slice's
+       ``UNDERFLOWS`` counts 1 after the rearm, a counting fault of the
+       frozen RTL.
    * - 2
      - Gating the element bus with the window freezes it mid-record and lets
        slices disagree on the instant of a delay-line word. A logger capture
@@ -39,6 +54,7 @@ named by their ``+test`` plusarg.
        The logger is gated only by its own capture.
      - ``window`` (open and close during a record and a capture, delay-line
        words against the model)
+     - closed
    * - 3
      - A run of code errors drops a lane for good, because data never holds a
        comma.
@@ -47,6 +63,7 @@ named by their ``+test`` plusarg.
        a status record, so that the chip restarts the link. The lane sends
        zeros meanwhile.
      - ``errors``
+     - closed
    * - 4
      - The ring cannot refuse a write, so writes during a core reset or closer
        than one handshake are lost unseen.
@@ -54,7 +71,8 @@ named by their ``+test`` plusarg.
      - Every frame carries an accepted bit, set only by a node whose core side
        is out of reset and whose handshake is idle. Requests to one node 8
        ring cycles apart are always taken.
-     - ``ring``, ``resets``
+     - ``ring``, ``resets`` (cases listed in the reset tests record)
+     - closed
    * - 5
      - A lane that drops right after a release stays aligned until the next
        release and reads stale entries.
@@ -63,54 +81,82 @@ named by their ``+test`` plusarg.
        at a read. The read pointer never passes the synchronized write
        pointer.
      - ``errors`` (K28.5 at several offsets after a release)
+     - closed
    * - 6
      - Full-scale in-phase elements wrap the 13-bit beam bus.
      - minor
      - The transform divides by 8 with rounding and saturation, given exactly
        in the interface specification.
      - ``workload`` (beams through the model); model test of the transform
+     - closed by ``workload``. No run record keeps the model test's result.
    * - 7
      - About 1,000 SRAM inputs each need 50 ps of hold.
      - minor
      - SRAM clock pins hung on the register tree slightly ahead of their
        drivers, hold buffers where that is not enough.
-     - hold report at FF after the top's clock tree
+     - hold at FF in the top's sign-off
+     - closed: hold +9.0 ps at FF (eco_final). The tree step of top_route_6
+       put in 4,108 hold buffers. On the trial tree's database 778 hold
+       endpoints were SRAM write data and 1,828 scan inputs.
    * - 8
      - Leaf ICGx1 gates leave about 22% of full power at idle.
      - serious
      - Root gates (ICGx4) per unit, the top's window-only units gated, an idle
        budget by unit.
-     - idle power script on the routed top
+     - idle power script on each level's routed netlist
+     - slice closed: 1.97 of 16.57 mW, 11.9% (slice_route_5). Top a listed
+       miss (``top_idle_power``): not measured on eco_final, because the
+       power step stopped on the nets of three local taps that drive no
+       loads (``clock_local_0`` to ``2``) and have no parasitics in the
+       flow's SPEF. The last figure is 14.0% on eco_fix_1.
    * - 9
      - 0.09 um2 per cell undersizes the outline once every flop is a scan
        flop.
      - serious
      - Outline from the scan-inserted netlist of the first synthesis plus the
        growth to routing.
-     - first synthesis and placement of each level
+     - first synthesis and placement of each level; the area script
+     - closed: the slice is sized from its scan netlist with the measured
+       growth of 1.055 and routes at 57.1% against 58% (figures-area on
+       slice_route_5).
    * - 10
      - Twenty logic levels per stage do not fit the slow corner.
      - moderate
      - About 15 levels of XOR or full-adder logic per stage, LVT base Vt.
-     - placed timing at SS
+     - placed timing at SS; setup in sign-off; the SLVT share in the area
+       script
+     - closed: placed -0.1 ps (slice_place_2, within the 49 ps set for
+       placement), signed off +0.7 ps (slice_route_5) and +19.6 ps
+       (eco_final) at SS. SLVT is 13.0% of the slice's cells and 6.3% of
+       the top's (figures-area on eco_final).
    * - 11
      - The top's utilization had no defined area, and the fallback floorplan
        broke 4:1.
      - moderate
      - Utilization over the north strip and the east SRAM column. The
        fallback keeps about 4:1.
-     - floorplan check in CI
+     - floorplan check in CI; the area script
+     - closed: measured over the strip and the column (21.7% on eco_final,
+       see row 23). The die is 908.1 x 211.1 um, 4.3:1 (top_route_4).
    * - 12
      - The bus budget assumed best-case terms.
      - minor
      - Budget restated at SS with derate, skew and clock variation, and split
        between slice and top.
-     - flat timing of the bus paths at SS and FF
+     - flat timing of the slices and the top at SS and FF
+     - closed for the buses: flat timing of eco_final meets every path but
+       one. That path is a listed miss (``flat_timing``): ``ring_rst_n``
+       into slice 7 at 840 ps against its 800 ps bound, -40.5 ps at SS.
+       The reset budgets into the slices (plan, Resets) apply from the
+       release build on, which has no figures yet.
    * - 13
      - Free-running SRAM clocks exceed the drop assumption.
      - minor
      - One clock gate per SRAM, enabled on access.
-     - power and drop runs of the top
+     - power and drop checks of both levels' sign-off
+     - closed: drop 1.25% (VDD) and 1.33% (VSS) at the top against 1.5%,
+       with each SRAM at its 2 or 4 mW floor (eco_final), and 0.38% and
+       0.35% in the slice against 0.5% (slice_route_5)
    * - 14
      - With ``report_tx`` gated by the window, a lane-down status record
        cannot leave while the window is closed, and a word held at close is
@@ -119,6 +165,7 @@ named by their ``+test`` plusarg.
      - ``report_tx`` has its own gate, enabled whenever a record is pending or
        a word is held, whatever the window.
      - ``closeddrop`` (lane drop with the window closed, status records leave)
+     - closed
    * - 15
      - The window can close in the middle of a packet, so the combiner stops
        mid-packet and resumes with stale state.
@@ -128,6 +175,7 @@ named by their ``+test`` plusarg.
      - ``window``; ``workload``, ``commas`` and ``closeddrop`` (channel 38
        and 39 records refused and counted with the request cleared while a
        channel 37 packet holds the window open)
+     - closed
    * - 16
      - Units behind a closed gate never see their synchronous reset, so they
        leave reset with random state.
@@ -136,12 +184,19 @@ named by their ``+test`` plusarg.
        reset. The minimum reset length includes the gate's latency.
      - ``resets`` (from random start state); gate-level simulation from
        random starts
+     - closed: ``resets`` passed on the netlists of eco_fix_2 and
+       slice_route_5 from three random starts and from all ones (reset
+       tests record), and gate-level simulation passes in eco_final's
+       sign-off.
    * - 17
      - SRAMs turned by 90 degrees cannot be made in a FinFET process.
      - serious
      - Only R0, R180, MX and MY. The delay-line SRAMs stand in an east column
        and the logger SRAMs upright in the north strip.
      - floorplan check in CI
+     - closed: the floorplan script places every SRAM at R0 or MY, and the
+       floorplan check fails on an SRAM in any orientation but R0, R180, MX
+       and MY. No run record keeps the check's output.
    * - 18
      - Repeated K28.5 does not tell which symbol of the 20-bit word comes
        first, so the packer can lock one octet off.
@@ -149,6 +204,7 @@ named by their ``+test`` plusarg.
      - K28.0 in the second symbol moves the offset by ten bits before
        packing.
      - ``commas`` (all 20 bit offsets, both symbol orders, across restarts)
+     - closed
    * - 19
      - A second capture trigger during a log read-out has no defined outcome
        and can mix two packets.
@@ -157,6 +213,7 @@ named by their ``+test`` plusarg.
        last log word has left. Each log and the matching packet report carry
        the same identifier.
      - ``retrigger`` (second trigger during read-out, ignored, counted, log whole)
+     - closed
    * - 20
      - The skew allocation added up to more than 100 ps. A slice's flops
        spread 37 ps, and letting the top's registers sit within 50 ps of the
@@ -168,7 +225,11 @@ named by their ``+test`` plusarg.
        about 45 ps of derate, and the top's registers inside the slices'
        range. Measured flat over the slices and the top.
      - clock figures script on the routed top with the slices; hold at FF on
-       the crossings of slices 3 and 4 (runs, Top clock tree)
+       the crossings of slices 3 and 4
+     - closed: skew 92.2 ps (figures-clock on eco_final), top flops 501.2
+       to 593.3 ps and slices' flops 536.2 to 568.0 ps; flat hold +8.4 ps at
+       FF. The window holds only with the leaf delay buffers of eco_post.
+       Before them it was 124.2 ps (top_route_6).
    * - 21
      - 250 ps from the port to a slice pin does not follow from the wire.
        With equal branches every tap is as far as slice 0's pin, about
@@ -180,8 +241,11 @@ named by their ``+test`` plusarg.
        delay is derived from the M6 and M7 resistance and capacitance and
        shown by a trial tree at placement, and the slice's own insertion is
        lowered to about 230 ps.
-     - trial tree at placement, then the clock figures script (runs, Top
-       clock tree)
+     - trial tree at placement, then the clock figures script
+     - closed: slice pins at 241.0 to 243.5 ps in the trial (top_cts_trial,
+       placement parasitics) and 314.3 to 320.7 ps routed (figures-gray on
+       eco_final). Insertion 593.3 ps against 595 ps (figures-clock on
+       eco_final), with the slice's own tree at 247.3 ps.
    * - 22
      - The delay-line column leaves the north strip without saying so.
        Upright 84 um memories in the strip need a 110 um strip and give
@@ -192,8 +256,11 @@ named by their ``+test`` plusarg.
      - The column stays, joined to the strip at its east end, and the plan
        states both aspect figures. The write word, address and enable are
        registered in ``delay_line`` next to the column.
-     - the top's setup at SS after the change; the bench's check that a
-       delay-line word lasts exactly 256 multiframes (64 us)
+     - the top's setup at SS after the change; the check in ``workload``
+       that a delay-line word lasts exactly 256 multiframes (64 us)
+     - closed: -70.1 ps on 49 write-data endpoints before the change
+       (eco_fix_1), -16.1 ps into the new write register on the routed
+       wires of top_route_6, +19.6 ps at SS on eco_final
    * - 23
      - The top's outline goal could never pass. At 53% the strip would be
        about 34 um high, lower than a logger memory, and the smallest die
@@ -206,3 +273,24 @@ named by their ``+test`` plusarg.
        stays a listed miss, measured by the project's area script, with its
        derivation in the plan.
      - the whole sign-off run of the top (goals); the project's area script
+     - goal closed: die 191,740 um2 against 194,000 (eco_final). The 53% is
+       a listed miss (``top_utilization``): 21.7% over the strip and the
+       column (figures-area on eco_final).
+
+Other weaknesses of the final build
+-----------------------------------
+
+These are not review findings, but the final top carries them:
+
+* Three local clock taps (``clock_local_0`` to ``2``) drive no loads,
+  because the strip above slices 0 to 2 holds no free-running registers of
+  the top. They are still built and switch.
+* The clock-reach step of the tree (``eco_clock_reach``) finds each buffer
+  that it has just inserted by the prefix of its name, so it can wire a
+  repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
+  against its 60 um aim (top_route_6). The step is left as built so that
+  the committed flow reproduces the database.
+* The whole sign-off run of eco_final used the configuration of commit
+  6d0be75, before the top's reset budgets into the slices joined it. No
+  ``make signoff`` from an empty build folder has run for the top's current
+  flow.
