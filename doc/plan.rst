@@ -172,6 +172,50 @@ the next arming. A lane's rx reset alone takes that lane down and unaligned
 and leaves every other lane and all core logic running. A ring reset alone
 loses the frames in flight and keeps every register.
 
+Reset budgets into the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset port reaches only reset synchronizers. In functional mode each
+such path is bounded at 800 ps from the port, like a crossing, and has no
+hold check. In a slice the synchronizers lie behind the slice's reset pins,
+and the slice's timing view gives each pin a setup check against the
+slice's own clock. For ``rx_rst_n`` and ``ring_rst_n`` that check is
+negative, because inside the slice the reset's path is shorter than the
+clock's insertion. Timed at the top, the 800 ps bound then ends at the pin
+with that difference added to it. The top passed ``ring_rst_n`` into slice
+7 at 780 ps, while flat timing of the slices and the top found 840 ps
+against 800 on the database eco_final.
+
+The top's reset budget constraints therefore bound the top's part of each
+path, from its port to the slices' pins, to what the slice leaves of the
+800 ps, less about 30 ps of margin. The slice's own paths are those of its
+sign-off timing at SS, as the constraints record them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Path inside the slice
+     - Budget to the slice pins
+   * - ``core_rst_n``
+     - 166 ps, to the clock gates that the reset forces open
+     - 604 ps
+   * - ``rx_rst0_n`` to ``rx_rst7_n``
+     - 51 ps
+     - 719 ps
+   * - ``ring_rst_n``
+     - 47 ps
+     - 723 ps
+
+The values written in the constraints add the view's check at each pin
+(+37, -40 and -43 ps at SS), so that the required time at the pin equals
+the budget. Flat timing still checks every whole path against 800 ps.
+
+Only the top's last timing round (eco_final) and sign-off read these
+budgets. The earlier stages of the flow time with the functional
+constraints alone. The first database built with the budgets is the
+release build, and it has no figures yet.
+
 Elastic buffer depth and alignment window
 -----------------------------------------
 
