@@ -323,10 +323,11 @@ registers matches that of the slices' flops.
 
 The tree builder's leaves inside one group still differ by up to about
 110 ps on the routed top, mostly in region 7, which reaches from the strip
-over slice 7 down the delay-line column. The ECO on the routed database
-therefore measures every leaf on the extracted wires and puts delay buffers
-in front of each leaf whose earliest flop arrives more than 92 ps before the
-latest ``core_clk`` flop, as many as keep the leaf under 590 ps.
+over slice 7 down the delay-line column. The clock round on the routed
+database (eco_post) therefore measures every leaf on the extracted wires and
+puts delay buffers in front of each leaf whose earliest flop arrives more
+than 92 ps before the latest ``core_clk`` flop, as many as keep the leaf
+under 590 ps. The last timing round (eco_final) changes no clock.
 
 .. list-table:: ``core_clk`` budget at SS
    :header-rows: 1
@@ -349,6 +350,22 @@ and the drop take about 35 ps more. The 100 ps skew window is shared as
 follows: taps within about 10 ps of each other, the flops of a slice within
 30 ps, about 45 ps of derate on the unshared branches (5% of two branches of
 about 450 ps), and the top's registers inside the slices' range.
+
+On the final top (eco_final) the slices' pins are reached at 314.3 to
+320.7 ps (figures-gray), and the slice's own tree adds at most 247.3 ps
+(slice alone). Flat over the slices and the top, figures-clock gives
+593.3 ps of insertion and 92.2 ps of skew: the top's flops at 501.2 to
+593.3 ps and the slices' flops at 536.2 to 568.0 ps. The latest flops are
+the top's own, and 1.7 ps of the insertion limit is left.
+
+Two weaknesses of the built tree are known. The strip above slices 0 to 2
+holds no free-running registers of the top, so the local taps
+``clock_local_0`` to ``2`` drive no loads, yet they are built and switch.
+The clock-reach step (``eco_clock_reach``, run by ``clock.tcl``) finds each
+buffer that it has just inserted by the prefix of its name, so it can wire
+a repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
+against its 60 um aim (top_route_6). It changes delays only, and it is left
+as built so that the committed flow reproduces the database.
 
 The slice's timing views carry the insertion of its clock pins as minimum
 and maximum clock tree paths on ``core_clk``. The top's balancing reads the
