@@ -383,9 +383,13 @@ Scan
 ----
 
 Flops are replaced by scan flops (SDFH) after the floorplan and stitched by
-placement after global placement, in snake order along the rows, so that a
-chain step is a short local wire. A chain never mixes clocks, and none ends
-on the first stage of a synchronizer. The reset synchronizers are the only
+placement after global placement, so that a chain step is a short local
+wire. In a slice the flops of one clock are taken in snake order along the
+rows and split evenly over that clock's chains. At the top the chains come
+out of slice 7 at the east end and leave on the west edge, so the top's
+flops are ordered in columns 5 um wide from east to west and dealt round to
+the chains, and every chain runs the length of the strip once. A chain
+never mixes clocks, and none ends on the first stage of a synchronizer. The reset synchronizers are the only
 flops outside the chains, because no scan flop of the library has an
 asynchronous reset.
 
@@ -407,18 +411,23 @@ asynchronous reset.
 
 The counts are those of the first stitched placement of the slice. At the
 top, each core chain passes through eight slices and a quarter of the top's
-core flops, so the longest chain has about 12,000 flops and one load takes
-about 120 us at the 100 MHz shift clock.
+core flops. The top with its slices has 60,997 scan flops (eco_final), of
+which 5,613 are the top's own, so the longest chain has about 13,000 flops
+and one load takes about 130 us at the 100 MHz shift clock.
 
 In shift mode every clock has a 10 ns period, and ``scan_en`` and
 ``test_mode`` are held at 1 by case analysis. The top's scan ports have 3 ns
 outside the block for the pad and the tester's skew. A slice keeps 35% of the
 cycle for its own side, as on the buses, which gives 6.5 ns of input and
-output delay at its ports in shift mode. In functional mode a slice's scan
-ports have the bus budget (635 ps) and the top's have the report stream's
-(490 ps), so that no scan path is left untimed. The flow leaves ``scan_en``
-free, so that hold repair sees the short shift paths between neighbouring
-flops.
+output delay at its ports in shift mode. In functional mode each chain's
+ports take the budget of the other ports of its clock, so that no scan path
+is left untimed: the bus budget (635 ps) on a slice's core chains and the
+report stream's (490 ps) on the top's, and the lane and ring budgets on the
+rx and ring chains. The setup of the top's core chain outputs is not
+checked in functional mode, because they leave from slice 7, a core cycle
+from the west edge, and carry data only in shift mode. Their hold stays
+checked. The flow leaves ``scan_en`` free, so that hold repair sees the
+short shift paths between neighbouring flops.
 
 Floorplan
 ---------
