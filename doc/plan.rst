@@ -457,7 +457,7 @@ block.
 The outline is derived from the scan-inserted netlist of the first synthesis
 (see Sizes). The top's utilization is measured over the north strip and the
 east column together, and the channels between slices are reported on their
-own.
+own (9.906 to 9.954 um against 10 um on eco_final).
 
 Power
 -----
@@ -527,7 +527,9 @@ the measured ones: about 50,000 cells a slice and about 33,000 at the top
 (33,259 at the first synthesis of the top), about 430,000 placed cells in
 all against the estimate of 208,000. Function is neither cut nor padded. The
 ``cells`` settings of the limits stay at 48,000 and 32,000, so sign-off's
-size bar holds each level to 1.5 times them.
+size bar holds each level to 1.5 times them. The final databases place
+50,802 cells in a slice (slice_route_5) and 46,849 at the top (eco_final,
+34,272 at its synthesis), 453,265 in all.
 
 After the scan swap the slice has 6,923 scan flops and 6,852 um2 of cells.
 The first full pass routed 7,226 um2 of cells, a growth of 1.055 over the
@@ -545,14 +547,15 @@ utilization at 1:1.5.
        ring of one row pair for pin access adds about 2%, and the rebuilt
        clock tree may add about 1.6% of cells.
      - at most 13,000 um2 (13,882 at the first full pass). Built: 92.3 x
-       138.2 um, 12,758 um2.
+       138.2 um, 12,758 um2 (slice_route_5).
    * - ``peacock_bae``
      - Eight slices at that goal and seven 10 um channels make a row of
        about 815 um, the delay-line column adds about 99 um, and the north
        strip keeps the height of the first full pass (68.2 um: a logger
        memory, the 24 um band of bus registers and the halos) over a
        3.24 um band south of the slices, about 915 x 212 um.
-     - at most 194,000 um2 (201,026 at the first full pass)
+     - at most 194,000 um2 (201,026 at the first full pass). Built: about
+       908 x 211 um, 191,740 um2 (eco_final).
 
 The top's 53% cannot set its outline. The top's cells and SRAMs (6,112 and
 9,831 um2 at the first full pass) at 53% would fill a strip only about 34 um
@@ -561,7 +564,7 @@ strip could come down towards the memory height with the band's logic
 placed between the logger memories, but even a 46 um strip gives only about
 27%. The top's utilization is therefore measured by the project's area
 script over the north strip and the delay-line column, and stays a listed
-miss with its best figure and this cause.
+miss with its best figure (21.7% on eco_final) and this cause.
 
 The delay-line column is joined to the strip at its east end. A strip tall
 enough for the upright 84 um memories would be about 110 um high and give
