@@ -575,9 +575,9 @@ write word is registered next to them (see RTL freeze).
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit b10bbdd. The whole sign-off runs
-of the slice (SIGNOFF PASS) and of the top (its open items are in the
-README) ran on this RTL. From the freeze on, coverage is part of continuous
+The RTL of both levels is frozen at commit b10bbdd. The final databases of
+both levels (slice_route_5 and eco_final) are built from this RTL with the
+one change below. From the freeze on, coverage is part of continuous
 integration, and an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
@@ -590,3 +590,83 @@ element registers of slice 0. The word, its address and its write enable
 are now registered in ``delay_line``, so that the wire ends at a flop and
 the SRAM is written one cycle later at the same address (Peacock-BAE
 interface, Delay line and IQ logger). The slice is unchanged.
+
+The frozen RTL keeps one known fault. After a rearm whose new release phase
+falls one cycle after an element slot of the old phase, the elastic buffer
+counts an underflow although it holds 13 or 14 samples. The lane's
+behaviour is right, and the realignment record lists the count as a miss
+(Lane realignment record in runs, Underflows after the rearm).
+
+Flow and closure
+----------------
+
+Each level is built by make, one target a stage, and a stage runs again
+only when the content of its inputs changes. The top's final database comes
+from three rounds on its global and detailed routes instead of the flow's
+own route and finish stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``lane_slice``
+     - ``peacock_bae``
+   * - synth
+     - Yosys at the slow corner
+     - the same, with the slice as a black box and register arrays mapped
+       to flops word by word
+   * - floorplan
+     - scan swap, core sized from the scan netlist, pins and grid
+     - scan swap, strip sized, slices, SRAMs and pins placed by script, grid
+   * - place
+     - global placement, chains stitched, detailed placement
+     - the same, with the chains along the strip and cells left over the
+       slices lifted to the strip
+   * - cts
+     - tree builder with SLVT buffers in clusters of 30, repair
+     - H-tree trunk and taps, tree builder below the taps and gates, clock
+       reach, tap and gate balancing, ``ring_clk`` spine, repair
+   * - route, finish
+     - routing and GDS (the final database)
+     - not used for the final database
+   * - grt
+     -
+     - global route
+   * - eco_fix
+     -
+     - on the global route: ``test_mode`` spine, slew repair with wires
+       split at 90 um, port-register balancing, setup and hold repair, one
+       detailed route and GDS
+   * - eco_post
+     -
+     - on the routed wires, extracted in a session of their own: leaf delay
+       buffers, slew, setup and hold repair, new cells legalized and their
+       nets routed again
+   * - eco_final
+     -
+     - setup and hold repair on the extracted wires of eco_post, no clock
+       change, with the reset budgets into the slices (the final database)
+
+Every round is a script on the database of the round before, so that make
+can rebuild each database from a clean checkout. A round estimates the
+wires of the nets that it changes, and the routed wires can come out slower
+(eco_post met setup by 11.9 ps on its estimate and missed it by 13.6 ps once
+routed). eco_fix and eco_final repair setup with 25 ps of margin, eco_post
+with 10 ps. The slice repairs
+setup with 10 ps of margin, because sign-off's extraction read about 10 ps
+less slack than the flow.
+
+Each level is signed off by a whole ``signoff`` run on its final database.
+The project's own scripts cover what that run does not measure: flat timing
+of the slices and the top, the clock, Gray and area figures, scan shift, the
+four-state reset run, idle power and the realignment record. A target that
+is still missed after well-founded attempts stays in sign-off's pending
+list with its best figure and cause, and is never relaxed.
+
+Both levels give SIGNOFF PASS: the slice in 27 checks (slice_route_5) and
+the top in 29 (eco_final, at the configuration of commit 6d0be75). Four
+items stay listed: the top's utilization (21.7%), flat timing (the reset
+path of Reset budgets into the slices, -40.5 ps at SS), the realignment
+record's underflow count, and the top's idle power, which was not measured
+on eco_final. No ``make signoff`` from an empty build folder has run for the
+top's current flow.
