@@ -130,7 +130,9 @@ hold check removed. No clock group or blanket false path is used. The bits of
 one Gray pointer bus must reach their synchronizer within 250 ps of each other
 (the specification's bit-to-bit skew limit), in every placement of the slice
 and at SS and FF. A set_max_delay cannot bound this, so ``make figures-gray``
-measures it on the routed databases.
+measures it on the routed databases. On slice_route_5 and eco_final every bus passes
+in every placement at both corners, with at most 118.8 ps of delay and
+34.1 ps of skew at SS (Gray pointer skew record in runs).
 
 Resets
 ------
@@ -294,7 +296,9 @@ Clock plan
 of insertion and at most 100 ps of skew at SS with the derate applied,
 measured as one window over the flops of all eight slices and the top.
 ``rx_clk`` stays inside its slice, with at most 350 ps of insertion and 80 ps
-of skew.
+of skew. ``ring_clk`` drives the top's ring registers and, through a spine of
+repeaters every 50 um along the row, each slice's ``ring_clk`` pin. No
+insertion or skew limit applies to it.
 
 The top's part of ``core_clk`` is a buffered H-tree with equal branches. The
 ``core_clk`` port stands on the north edge above the boundary of slices 3 and
@@ -351,6 +355,18 @@ follows: taps within about 10 ps of each other, the flops of a slice within
 30 ps, about 45 ps of derate on the unshared branches (5% of two branches of
 about 450 ps), and the top's registers inside the slices' range.
 
+The slice's timing views carry the insertion of its clock pins as minimum
+and maximum clock tree paths on ``core_clk``. The top's balancing reads the
+mean of the two from the slow view, so a slice rebuilt with a different tree
+moves the top's target with it. The views' figure is checked against the
+arrival at the slices' flops that the project's clock figures script
+measures in flat timing of the routed top with the slices.
+
+The root clock gates (``clock_gate``, an ICGx4 with its scan enable) sit at the
+root of each unit's subtree, one per enable, and the tree is built below them.
+Leaf gating would leave about 30% of the gated clock energy toggling above the
+gates.
+
 On the final top (eco_final) the slices' pins are reached at 314.3 to
 320.7 ps (figures-gray), and the slice's own tree adds at most 247.3 ps
 (slice alone). Flat over the slices and the top, figures-clock gives
@@ -366,18 +382,6 @@ buffer that it has just inserted by the prefix of its name, so it can wire
 a repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
 against its 60 um aim (top_route_6). It changes delays only, and it is left
 as built so that the committed flow reproduces the database.
-
-The slice's timing views carry the insertion of its clock pins as minimum
-and maximum clock tree paths on ``core_clk``. The top's balancing reads the
-mean of the two from the slow view, so a slice rebuilt with a different tree
-moves the top's target with it. The views' figure is checked against the
-arrival at the slices' flops that the project's clock figures script
-measures in flat timing of the routed top with the slices.
-
-The root clock gates (``clock_gate``, an ICGx4 with its scan enable) sit at the
-root of each unit's subtree, one per enable, and the tree is built below them.
-Leaf gating would leave about 30% of the gated clock energy toggling above the
-gates.
 
 Scan
 ----
