@@ -455,8 +455,8 @@ north edge and the ring enters on the west edge.
 
 Slices route on M1 to M5 and the top on M1 to M7, so the bus and clock wires
 from the top to the end slices run over the slices on M6 and M7. Slice supply
-pins are M5 straps, and the top's grid has M6 and M7 straps over the whole
-block.
+pins are M5 straps. The top's grid has M5 straps in the strip and M6 and M7
+straps over the whole block, and its M7 straps are the block's supply pins.
 
 The outline is derived from the scan-inserted netlist of the first synthesis
 (see Sizes). The top's utilization is measured over the north strip and the
@@ -488,6 +488,13 @@ standard-cell power. At idle these run:
 The static drop limit of 2% is shared: 0.5% inside a slice and 1.5% at the
 top, because the drops of the two levels add. For the drop analysis each
 256x64 SRAM draws at least 2 mW and each 256x128 at least 4 mW.
+
+On the final databases the drop is 0.38% (VDD) and 0.35% (VSS) in the
+slice (slice_route_5), and 1.25% and 1.33% at the top with each SRAM at its
+floor (eco_final). Idle is 11.9% of full standard-cell power in the slice
+(slice_route_5). The top's idle power was not measured on eco_final,
+because the power step stopped on the unloaded local taps of the clock plan,
+which have no parasitics in the flow's SPEF. It was 14.0% on eco_fix_1.
 
 Vt use
 ------
