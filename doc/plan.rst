@@ -287,7 +287,8 @@ arrival to its port for ``elem_bus`` and from its port to its first flop for
 slice's SDC therefore has 635 ps of output delay on ``elem_bus`` and 635 ps of
 input delay on ``beam_bus``, and the same split on the alignment signals.
 Hold on the short paths of the middle slices needs about 50 ps of delay cells
-at FF.
+at FF. Flat timing of the slices and the top on eco_final meets every bus
+path at SS and FF.
 
 Clock plan
 ----------
@@ -499,8 +500,13 @@ which have no parasitics in the flow's SPEF. It was 14.0% on eco_fix_1.
 Vt use
 ------
 
-LVT is the base Vt for flops and clock buffers, RVT serves paths with slack,
-and SLVT is at most 25% of cells.
+LVT is the base Vt for flops and clock gates, RVT serves paths with slack,
+and SLVT is at most 25% of cells. The clock trees of both levels are built
+from SLVT buffers, to bring the insertion within its limit: in the slice
+this took the ``core_clk`` flops from 266.6 to 301.5 ps down to 244.6 to
+267.2 ps at SS (clock tree trial of the slice on its outline goal). The
+SLVT share is 13.0% in the slice, 6.3% in the top and 12.3% over both
+(figures-area on eco_final).
 
 Sizes
 -----
