@@ -502,9 +502,11 @@ Vt use
 
 LVT is the base Vt for flops and clock gates, RVT serves paths with slack,
 and SLVT is at most 25% of cells. The clock trees of both levels are built
-from SLVT buffers, to bring the insertion within its limit: in the slice
-this took the ``core_clk`` flops from 266.6 to 301.5 ps down to 244.6 to
-267.2 ps at SS (clock tree trial of the slice on its outline goal). The
+from SLVT buffers, to bring the insertion within its limit. In the slice,
+SLVT buffers in clusters of 30 flops took the ``core_clk`` flops from 266.6
+to 301.5 ps down to 244.6 to 267.2 ps at SS, where LVT buffers in the same
+clusters gave 262.3 to 300.4 ps (clock tree trial of the slice on its
+outline goal). The
 SLVT share is 13.0% in the slice, 6.3% in the top and 12.3% over both
 (figures-area on eco_final).
 
