@@ -30,6 +30,10 @@ Clocks and resets
      - 50 MHz
      - asynchronous
 
+The block has two modes. In functional mode ``test_mode`` and ``scan_en``
+are 0. In scan shift mode both are 1, every clock runs at 100 MHz and every
+reset port is held at 1 (see Scan).
+
 Every reset port is active low. Assertion is asynchronous and release is
 synchronized in each domain that uses the reset. The minimum assertion times
 below are derived in the plan.
@@ -42,10 +46,11 @@ below are derived in the plan.
      - What it clears
    * - ``core_rst_n``
      - 120 ns
-     - every core-domain register of the top and of all slices, the read
-       sides of the elastic buffers, the core side of every ring node and the
+     - every core-domain register of the top and of all slices, both sides
+       of every elastic buffer, the core side of every ring node and the
        register file. While it is low every ring write and read request is
-       refused. Lanes keep their link state, and their buffers report empty.
+       refused. Lanes keep their link state, and their buffers restart
+       empty.
    * - ``rx_rst_n`` / ``rx_rstN_n``
      - 60 ns
      - that lane's receiver (back to code-group search) and both sides of
@@ -273,7 +278,9 @@ core flops, and the ring chain runs through the slices' ring chains and then
 the top's ring flops. Each slice's rx chain stays a chain of its own. The scan
 flops have only an inverted output, so a chain of odd length returns its
 input inverted. In shift mode (``scan_en`` = 1, ``test_mode`` = 1) every clock
-gate is open.
+gate is open, and every reset synchronizer passes its reset pin straight
+through, so the resets come from the pins and must be held at 1 while the
+chains shift.
 
 Lane protocol
 -------------
