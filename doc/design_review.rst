@@ -38,8 +38,8 @@ by those two runs.
      - ``realign`` (restarts at both ends of the range, with drift, zero
        overflows); the realignment record, seeds 1 to 5 on RTL and on the
        netlists of eco_fix_2 and slice_route_5
-     - closed for overflow: none in any seed, largest fill 19 of 32
-       (testbench estimate). The record is a listed miss
+     - Closed for overflow, which no seed shows (largest fill 19 of 32, a
+       testbench estimate). The record is a listed miss
        (``realign_record``), because in seeds 1 and 5 every slice's
        ``UNDERFLOWS`` counts 1 after the rearm, a counting fault of the
        frozen RTL.
@@ -54,7 +54,7 @@ by those two runs.
        The logger is gated only by its own capture.
      - ``window`` (open and close during a record and a capture, delay-line
        words against the model)
-     - closed
+     - Closed
    * - 3
      - A run of code errors drops a lane for good, because data never holds a
        comma.
@@ -63,7 +63,7 @@ by those two runs.
        a status record, so that the chip restarts the link. The lane sends
        zeros meanwhile.
      - ``errors``
-     - closed
+     - Closed
    * - 4
      - The ring cannot refuse a write, so writes during a core reset or closer
        than one handshake are lost unseen.
@@ -72,7 +72,7 @@ by those two runs.
        is out of reset and whose handshake is idle. Requests to one node 8
        ring cycles apart are always taken.
      - ``ring``, ``resets`` (cases listed in the reset tests record)
-     - closed
+     - Closed
    * - 5
      - A lane that drops right after a release stays aligned until the next
        release and reads stale entries.
@@ -81,34 +81,36 @@ by those two runs.
        at a read. The read pointer never passes the synchronized write
        pointer.
      - ``errors`` (K28.5 at several offsets after a release)
-     - closed
+     - Closed
    * - 6
      - Full-scale in-phase elements wrap the 13-bit beam bus.
      - minor
      - The transform divides by 8 with rounding and saturation, given exactly
        in the interface specification.
      - ``workload`` (beams through the model); model test of the transform
-     - closed by ``workload``. No run record keeps the model test's result.
+     - Closed by ``workload``. No run record keeps the model test's
+       result.
    * - 7
      - About 1,000 SRAM inputs each need 50 ps of hold.
      - minor
      - SRAM clock pins hung on the register tree slightly ahead of their
        drivers, hold buffers where that is not enough.
      - hold at FF in the top's sign-off
-     - closed: hold +9.0 ps at FF (eco_final). The tree step of top_route_6
-       put in 4,108 hold buffers. On the trial tree's database 778 hold
-       endpoints were SRAM write data and 1,828 scan inputs.
+     - Closed. Hold is +9.0 ps at FF (eco_final). The tree step of
+       top_route_6 put in 4,108 hold buffers. On the trial tree's database
+       778 hold endpoints were SRAM write data and 1,828 scan inputs.
    * - 8
      - Leaf ICGx1 gates leave about 22% of full power at idle.
      - serious
      - Root gates (ICGx4) per unit, the top's window-only units gated, an idle
        budget by unit.
      - idle power script on each level's routed netlist
-     - slice closed: 1.97 of 16.57 mW, 11.9% (slice_route_5). Top a listed
-       miss (``top_idle_power``): not measured on eco_final, because the
-       power step stopped on the nets of three local taps that drive no
-       loads (``clock_local_0`` to ``2``) and have no parasitics in the
-       flow's SPEF. The last figure is 14.0% on eco_fix_1.
+     - Closed in the slice at 1.97 of 16.57 mW, 11.9% (slice_route_5). A
+       listed miss at the top (``top_idle_power``), not measured on
+       eco_final because the power step stopped on the nets of three local
+       taps that drive no loads (``clock_local_0`` to ``2``) and have no
+       parasitics in the flow's SPEF. The last figure is 14.0% on
+       eco_fix_1.
    * - 9
      - 0.09 um2 per cell undersizes the outline once every flop is a scan
        flop.
@@ -116,7 +118,7 @@ by those two runs.
      - Outline from the scan-inserted netlist of the first synthesis plus the
        growth to routing.
      - first synthesis and placement of each level; the area script
-     - closed: the slice is sized from its scan netlist with the measured
+     - Closed. The slice is sized from its scan netlist with the measured
        growth of 1.055 and routes at 57.1% against 58% (figures-area on
        slice_route_5).
    * - 10
@@ -125,9 +127,9 @@ by those two runs.
      - About 15 levels of XOR or full-adder logic per stage, LVT base Vt.
      - placed timing at SS; setup in sign-off; the SLVT share in the area
        script
-     - closed: placed -0.1 ps (slice_place_2, within the 49 ps set for
-       placement), signed off +0.7 ps (slice_route_5) and +19.6 ps
-       (eco_final) at SS. SLVT is 13.0% of the slice's cells and 6.3% of
+     - Closed. Setup at SS is -0.1 ps placed (slice_place_2, within the
+       49 ps set for placement) and +0.7 ps (slice_route_5) and +19.6 ps
+       (eco_final) signed off. SLVT is 13.0% of the slice's cells and 6.3% of
        the top's (figures-area on eco_final).
    * - 11
      - The top's utilization had no defined area, and the fallback floorplan
@@ -136,17 +138,18 @@ by those two runs.
      - Utilization over the north strip and the east SRAM column. The
        fallback keeps about 4:1.
      - floorplan check in CI; the area script
-     - closed: measured over the strip and the column (21.7% on eco_final,
-       see row 23). The die is 908.1 x 211.1 um, 4.3:1 (top_route_4).
+     - Closed. Utilization is measured over the strip and the column
+       (21.7% on eco_final, see row 23). The die is 908.1 x 211.1 um, 4.3:1
+       (top_route_4).
    * - 12
      - The bus budget assumed best-case terms.
      - minor
      - Budget restated at SS with derate, skew and clock variation, and split
        between slice and top.
      - flat timing of the slices and the top at SS and FF
-     - closed for the buses: flat timing of eco_final meets every path but
-       one. That path is a listed miss (``flat_timing``): ``ring_rst_n``
-       into slice 7 at 840 ps against its 800 ps bound, -40.5 ps at SS.
+     - Closed for the buses. Flat timing of eco_final meets every path but
+       one, ``ring_rst_n`` into slice 7 at 840 ps against its 800 ps bound
+       (-40.5 ps at SS), which is a listed miss (``flat_timing``).
        The reset budgets into the slices (plan, Resets) apply from the
        release build on, which has no figures yet.
    * - 13
@@ -154,9 +157,9 @@ by those two runs.
      - minor
      - One clock gate per SRAM, enabled on access.
      - power and drop checks of both levels' sign-off
-     - closed: drop 1.25% (VDD) and 1.33% (VSS) at the top against 1.5%,
-       with each SRAM at its 2 or 4 mW floor (eco_final), and 0.38% and
-       0.35% in the slice against 0.5% (slice_route_5)
+     - Closed. The drop is 1.25% (VDD) and 1.33% (VSS) at the top against
+       1.5%, with each SRAM at its 2 or 4 mW floor (eco_final), and 0.38%
+       and 0.35% in the slice against 0.5% (slice_route_5).
    * - 14
      - With ``report_tx`` gated by the window, a lane-down status record
        cannot leave while the window is closed, and a word held at close is
@@ -165,7 +168,7 @@ by those two runs.
      - ``report_tx`` has its own gate, enabled whenever a record is pending or
        a word is held, whatever the window.
      - ``closeddrop`` (lane drop with the window closed, status records leave)
-     - closed
+     - Closed
    * - 15
      - The window can close in the middle of a packet, so the combiner stops
        mid-packet and resumes with stale state.
@@ -175,7 +178,7 @@ by those two runs.
      - ``window``; ``workload``, ``commas`` and ``closeddrop`` (channel 38
        and 39 records refused and counted with the request cleared while a
        channel 37 packet holds the window open)
-     - closed
+     - Closed
    * - 16
      - Units behind a closed gate never see their synchronous reset, so they
        leave reset with random state.
@@ -184,7 +187,7 @@ by those two runs.
        reset. The minimum reset length includes the gate's latency.
      - ``resets`` (from random start state); gate-level simulation from
        random starts
-     - closed: ``resets`` passed on the netlists of eco_fix_2 and
+     - Closed. ``resets`` passed on the netlists of eco_fix_2 and
        slice_route_5 from three random starts and from all ones (reset
        tests record), and gate-level simulation passes in eco_final's
        sign-off.
@@ -194,7 +197,7 @@ by those two runs.
      - Only R0, R180, MX and MY. The delay-line SRAMs stand in an east column
        and the logger SRAMs upright in the north strip.
      - floorplan check in CI
-     - closed: the floorplan script places every SRAM at R0 or MY, and the
+     - Closed. The floorplan script places every SRAM at R0 or MY, and the
        floorplan check fails on an SRAM in any orientation but R0, R180, MX
        and MY. No run record keeps the check's output.
    * - 18
@@ -204,7 +207,7 @@ by those two runs.
      - K28.0 in the second symbol moves the offset by ten bits before
        packing.
      - ``commas`` (all 20 bit offsets, both symbol orders, across restarts)
-     - closed
+     - Closed
    * - 19
      - A second capture trigger during a log read-out has no defined outcome
        and can mix two packets.
@@ -212,8 +215,9 @@ by those two runs.
      - Triggers are ignored and counted from the accepted trigger until the
        last log word has left. Each log and the matching packet report carry
        the same identifier.
-     - ``retrigger`` (second trigger during read-out, ignored, counted, log whole)
-     - closed
+     - ``retrigger`` (second trigger during read-out, ignored, counted, log
+       whole)
+     - Closed
    * - 20
      - The skew allocation added up to more than 100 ps. A slice's flops
        spread 37 ps, and letting the top's registers sit within 50 ps of the
@@ -226,10 +230,11 @@ by those two runs.
        range. Measured flat over the slices and the top.
      - clock figures script on the routed top with the slices; hold at FF on
        the crossings of slices 3 and 4
-     - closed: skew 92.2 ps (figures-clock on eco_final), top flops 501.2
-       to 593.3 ps and slices' flops 536.2 to 568.0 ps; flat hold +8.4 ps at
-       FF. The window holds only with the leaf delay buffers of eco_post.
-       Before them it was 124.2 ps (top_route_6).
+     - Closed. The skew is 92.2 ps (figures-clock on eco_final), with the
+       top's flops at 501.2 to 593.3 ps and the slices' at 536.2 to
+       568.0 ps, and flat hold is +8.4 ps at FF. The window holds only with
+       the leaf delay buffers of eco_post. Before them the skew was 124.2 ps
+       (top_route_6).
    * - 21
      - 250 ps from the port to a slice pin does not follow from the wire.
        With equal branches every tap is as far as slice 0's pin, about
@@ -242,10 +247,11 @@ by those two runs.
        shown by a trial tree at placement, and the slice's own insertion is
        lowered to about 230 ps.
      - trial tree at placement, then the clock figures script
-     - closed: slice pins at 241.0 to 243.5 ps in the trial (top_cts_trial,
-       placement parasitics) and 314.3 to 320.7 ps routed (figures-gray on
-       eco_final). Insertion 593.3 ps against 595 ps (figures-clock on
-       eco_final), with the slice's own tree at 247.3 ps.
+     - Closed. The slice pins arrive at 241.0 to 243.5 ps in the trial
+       (top_cts_trial, placement parasitics) and at 314.3 to 320.7 ps
+       routed (figures-gray on eco_final). The insertion is 593.3 ps against
+       595 ps (figures-clock on eco_final), with the slice's own tree at
+       247.3 ps.
    * - 22
      - The delay-line column leaves the north strip without saying so.
        Upright 84 um memories in the strip need a 110 um strip and give
@@ -258,9 +264,9 @@ by those two runs.
        registered in ``delay_line`` next to the column.
      - the top's setup at SS after the change; the check in ``workload``
        that a delay-line word lasts exactly 256 multiframes (64 us)
-     - closed: -70.1 ps on 49 write-data endpoints before the change
-       (eco_fix_1), -16.1 ps into the new write register on the routed
-       wires of top_route_6, +19.6 ps at SS on eco_final
+     - Closed. Setup at SS was -70.1 ps on 49 write-data endpoints before
+       the change (eco_fix_1) and -16.1 ps into the new write register on
+       the routed wires of top_route_6, and it is +19.6 ps on eco_final.
    * - 23
      - The top's outline goal could never pass. At 53% the strip would be
        about 34 um high, lower than a logger memory, and the smallest die
@@ -273,9 +279,9 @@ by those two runs.
        stays a listed miss, measured by the project's area script, with its
        derivation in the plan.
      - the whole sign-off run of the top (goals); the project's area script
-     - goal closed: die 191,740 um2 against 194,000 (eco_final). The 53% is
-       a listed miss (``top_utilization``): 21.7% over the strip and the
-       column (figures-area on eco_final).
+     - Goal closed with a die of 191,740 um2 against 194,000 (eco_final).
+       The 53% is a listed miss (``top_utilization``) at 21.7% over the
+       strip and the column (figures-area on eco_final).
 
 Other weaknesses of the final build
 -----------------------------------

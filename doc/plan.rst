@@ -124,15 +124,16 @@ and at SS and FF for hold. SDC files are in ps and fF.
 Every crossing is a single-bit level or toggle through a ``sync_cell``, a
 Gray-coded pointer through a ``sync_cell``, or held data qualified by a
 synchronized request or acknowledge. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency`` (800 ps for the Gray pointers, which is
-the specification's limit from pointer register to synchronizer) and has its
-hold check removed. No clock group or blanket false path is used. The bits of
-one Gray pointer bus must reach their synchronizer within 250 ps of each other
-(the specification's bit-to-bit skew limit), in every placement of the slice
-and at SS and FF. A set_max_delay cannot bound this, so ``make figures-gray``
-measures it on the routed databases. On slice_route_5 and eco_final every bus passes
-in every placement at both corners, with at most 118.8 ps of delay and
-34.1 ps of skew at SS (Gray pointer skew record in runs).
+``set_max_delay -ignore_clock_latency`` (800 ps for the Gray pointers, which
+is the specification's limit from pointer register to synchronizer) and has
+its hold check removed. No clock group or blanket false path is used. The
+bits of one Gray pointer bus must reach their synchronizer within 250 ps of
+each other (the specification's bit-to-bit skew limit), in every placement
+of the slice and at SS and FF. A set_max_delay cannot bound this, so
+``make figures-gray`` measures it on the routed databases. On
+slice_route_5 and eco_final every bus passes in every placement at both
+corners, with at most 118.8 ps of delay and 34.1 ps of skew at SS (Gray
+pointer skew record in runs).
 
 Resets
 ------
@@ -393,10 +394,10 @@ wire. In a slice the flops of one clock are taken in snake order along the
 rows and split evenly over that clock's chains. At the top the chains come
 out of slice 7 at the east end and leave on the west edge, so the top's
 flops are ordered in columns 5 um wide from east to west and dealt round to
-the chains, and every chain runs the length of the strip once. A chain
-never mixes clocks, and none ends on the first stage of a synchronizer. The reset synchronizers are the only
-flops outside the chains, because no scan flop of the library has an
-asynchronous reset.
+the chains, and every chain runs the length of the strip once. A chain never
+mixes clocks, and none ends on the first stage of a synchronizer. The reset
+synchronizers are the only flops outside the chains, because no scan flop of
+the library has an asynchronous reset.
 
 .. list-table::
    :header-rows: 1
