@@ -9,9 +9,10 @@ failing case that was shown, its severity, the fix now in the specification
 (or the reason for none), the test or run that covers it, and its state.
 
 The state is that of the final databases, slice_route_5 for the slice and
-eco_final for the top, as their run records give it. A row is closed when
-its test or run passes there, and a listed miss when its figure and cause
-stand in sign-off's pending list. No row is open. Bench runs are named by
+eco_final for the top, as their run records give it, unless a row names an
+earlier run. A row is closed when its test or run passes, and a listed miss
+when its figure and cause stand in sign-off's pending list. No row is
+open. Bench runs are named by
 their ``+test`` plusarg. Every one of them runs in the bench check of both
 levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
 on eco_final (29 checks), so a row covered by bench runs alone is closed
