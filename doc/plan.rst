@@ -185,14 +185,15 @@ and the slice's timing view gives each pin a setup check against the
 slice's own clock. For ``rx_rst_n`` and ``ring_rst_n`` that check is
 negative, because inside the slice the reset's path is shorter than the
 clock's insertion. Timed at the top, the 800 ps bound then ends at the pin
-with that difference added to it. The top passed ``ring_rst_n`` into slice
-7 at 780 ps, while flat timing of the slices and the top found 840 ps
-against 800 on the database eco_final.
+with that difference added to it. The top's own timing passed
+``ring_rst_n`` into slice 7 at 780 ps, while flat timing of the slices and
+the top found 840 ps against 800 on the database eco_final.
 
-The top's reset budget constraints therefore bound the top's part of each
-path, from its port to the slices' pins, to what the slice leaves of the
-800 ps, less about 30 ps of margin. The slice's own paths are those of its
-sign-off timing at SS, as the constraints record them.
+The top's reset budgets (``constraints/peacock_bae.budget.sdc``) therefore
+bound the top's part of each path, from its port to the slices' pins, to
+what the slice leaves of the 800 ps, less about 30 ps of margin. The slice's
+own paths are those of its sign-off timing at SS, as the constraints record
+them.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +508,8 @@ from SLVT buffers, to bring the insertion within its limit. In the slice,
 SLVT buffers in clusters of 30 flops took the ``core_clk`` flops from 266.6
 to 301.5 ps down to 244.6 to 267.2 ps at SS, where LVT buffers in the same
 clusters gave 262.3 to 300.4 ps (clock tree trial of the slice on its
-outline goal). The
-SLVT share is 13.0% in the slice, 6.3% in the top and 12.3% over both
-(figures-area on eco_final).
+outline goal). The SLVT share is 13.0% in the slice, 6.3% in the top and
+12.3% over both (figures-area on eco_final).
 
 Sizes
 -----
@@ -668,13 +668,12 @@ own route and finish stages.
        change, with the reset budgets into the slices (the final database)
 
 Every round is a script on the database of the round before, so that make
-can rebuild each database from a clean checkout. A round estimates the
-wires of the nets that it changes, and the routed wires can come out slower
+can rebuild each database from a clean checkout. A round estimates the wires
+of the nets that it changes, and the routed wires can come out slower
 (eco_post met setup by 11.9 ps on its estimate and missed it by 13.6 ps once
 routed). eco_fix and eco_final repair setup with 25 ps of margin, eco_post
-with 10 ps. The slice repairs
-setup with 10 ps of margin, because sign-off's extraction read about 10 ps
-less slack than the flow.
+with 10 ps. The slice repairs setup with 10 ps of margin, because sign-off's
+extraction read about 10 ps less slack than the flow.
 
 Each level is signed off by a whole ``signoff`` run on its final database.
 The project's own scripts cover what that run does not measure: flat timing
@@ -685,8 +684,8 @@ list with its best figure and cause, and is never relaxed.
 
 Both levels give SIGNOFF PASS: the slice in 27 checks (slice_route_5) and
 the top in 29 (eco_final, at the configuration of commit 6d0be75). Four
-items stay listed: the top's utilization (21.7%), flat timing (the reset
-path of Reset budgets into the slices, -40.5 ps at SS), the realignment
-record's underflow count, and the top's idle power, which was not measured
-on eco_final. No ``make signoff`` from an empty build folder has run for the
+items stay listed: the top's utilization (21.7%), flat timing
+(``ring_rst_n`` into slice 7 at -40.5 ps, see Reset budgets into the
+slices), the realignment record's underflow count, and the top's idle
+power, which was not measured on eco_final. No ``make signoff`` from an empty build folder has run for the
 top's current flow.
