@@ -686,6 +686,6 @@ Both levels give SIGNOFF PASS: the slice in 27 checks (slice_route_5) and
 the top in 29 (eco_final, at the configuration of commit 6d0be75). Four
 items stay listed: the top's utilization (21.7%), flat timing
 (``ring_rst_n`` into slice 7 at -40.5 ps, see Reset budgets into the
-slices), the realignment record's underflow count, and the top's idle
-power, which was not measured on eco_final. No ``make signoff`` from an empty build folder has run for the
-top's current flow.
+slices), the realignment record's underflow count, and the top's idle power,
+which was not measured on eco_final. No ``make signoff`` from an empty build
+folder has run for the top's current flow.
