@@ -441,9 +441,12 @@ Floorplan
 
 The block is a rectangle of about 4:1 with the PHY row along its south edge.
 The eight slices stand side by side along the south edge with lane ports on
-their south edges. A slice is 1:1.5 at 58% utilization. Its core, element bus,
-beam bus and alignment ports are on its north edge, ring in on the west and
-ring out on the east, so that the ring runs west to east through the row.
+their south edges. A slice is 1:1.5 at 58% utilization. Its core, element
+bus, beam bus, alignment and scan ports are on its north edge, with the scan
+inputs at the west end and the scan outputs at the east end, so that a chain
+crosses one channel to the next slice. Ring in and ring out stand near the
+north corners of the west and east edges, so that the ring runs west to
+east through the row and the top reaches slice 0 from its strip.
 
 The SRAMs stand upright (R0, R180, MX or MY). A FinFET macro cannot be turned
 by 90 degrees against the standard-cell rows, so the flat arrangement of the
@@ -453,8 +456,11 @@ delay-line memories (16.72 x 84 um) are too tall for the strip and stand in a
 column at the east end of the block beside the last slice, joined to the strip.
 The combiner sits at the east end of the strip next to them. The transform and
 the element and beam bus registers sit in the band of the strip next to the
-slices, centred on the boundary of slices 3 and 4. Both streams leave on the
-north edge and the ring enters on the west edge.
+slices, centred on the boundary of slices 3 and 4. The logger memories of
+slices 0 to 3 face east and those of slices 4 to 7 face west, towards the
+transform. Both streams leave on the north edge. The ring input with its
+clock and reset, and every scan and test port, are on the west edge level
+with the strip, and the ring output is on the east edge.
 
 Slices route on M1 to M5 and the top on M1 to M7, so the bus and clock wires
 from the top to the end slices run over the slices on M6 and M7. Slice supply
