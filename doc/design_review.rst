@@ -150,8 +150,8 @@ by those two runs.
      - flat timing of the slices and the top at SS and FF
      - Closed for the buses. Flat timing of eco_final meets every path but
        one, ``ring_rst_n`` into slice 7 at 840 ps against its 800 ps bound
-       (-40.5 ps at SS), which is a listed miss (``flat_timing``).
-       The reset budgets into the slices (plan, Resets) apply from the
+       (-40.5 ps at SS), which is a listed miss (``flat_timing``). The
+       reset budgets (plan, Reset budgets into the slices) apply from the
        release build on, which has no figures yet.
    * - 13
      - Free-running SRAM clocks exceed the drop assumption.
@@ -284,8 +284,8 @@ by those two runs.
        The 53% is a listed miss (``top_utilization``) at 21.7% over the
        strip and the column (figures-area on eco_final).
 
-Other weaknesses of the final build
------------------------------------
+Known weaknesses outside the table
+----------------------------------
 
 These are not review findings, but the final top carries them:
 
