@@ -124,13 +124,16 @@ and at SS and FF for hold. SDC files are in ps and fF.
 Every crossing is a single-bit level or toggle through a ``sync_cell``, a
 Gray-coded pointer through a ``sync_cell``, or held data qualified by a
 synchronized request or acknowledge. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency`` (800 ps for the Gray pointers, which is
-the specification's limit from pointer register to synchronizer) and has its
-hold check removed. No clock group or blanket false path is used. The bits of
-one Gray pointer bus must reach their synchronizer within 250 ps of each other
-(the specification's bit-to-bit skew limit), in every placement of the slice
-and at SS and FF. A set_max_delay cannot bound this, so ``make figures-gray``
-measures it on the routed databases.
+``set_max_delay -ignore_clock_latency`` (800 ps for the Gray pointers, which
+is the specification's limit from pointer register to synchronizer) and has
+its hold check removed. No clock group or blanket false path is used. The
+bits of one Gray pointer bus must reach their synchronizer within 250 ps of
+each other (the specification's bit-to-bit skew limit), in every placement
+of the slice and at SS and FF. A set_max_delay cannot bound this, so
+``make figures-gray`` measures it on the routed databases. On
+slice_route_5 and eco_final every bus passes in every placement at both
+corners, with at most 118.8 ps of delay and 34.1 ps of skew at SS (Gray
+pointer skew record in runs).
 
 Resets
 ------
@@ -171,6 +174,51 @@ their link state, their buffers restart empty and every lane aligns again on
 the next arming. A lane's rx reset alone takes that lane down and unaligned
 and leaves every other lane and all core logic running. A ring reset alone
 loses the frames in flight and keeps every register.
+
+Reset budgets into the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset port reaches only reset synchronizers. In functional mode each
+such path is bounded at 800 ps from the port, like a crossing, and has no
+hold check. In a slice the synchronizers lie behind the slice's reset pins,
+and the slice's timing view gives each pin a setup check against the
+slice's own clock. For ``rx_rst_n`` and ``ring_rst_n`` that check is
+negative, because inside the slice the reset's path is shorter than the
+clock's insertion. Timed at the top, the 800 ps bound then ends at the pin
+with that difference added to it. The top's own timing passed
+``ring_rst_n`` into slice 7 at 780 ps, while flat timing of the slices and
+the top found 840 ps against 800 on the database eco_final.
+
+The top's reset budgets (``constraints/peacock_bae.budget.sdc``) therefore
+bound the top's part of each path, from its port to the slices' pins, to
+what the slice leaves of the 800 ps, less about 30 ps of margin. The slice's
+own paths are those of its sign-off timing at SS, as the constraints record
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Path inside the slice
+     - Budget to the slice pins
+   * - ``core_rst_n``
+     - 166 ps, to the clock gates that the reset forces open
+     - 604 ps
+   * - ``rx_rst0_n`` to ``rx_rst7_n``
+     - 51 ps
+     - 719 ps
+   * - ``ring_rst_n``
+     - 47 ps
+     - 723 ps
+
+The values written in the constraints add the view's check at each pin
+(+37, -40 and -43 ps at SS), so that the required time at the pin equals
+the budget. Flat timing still checks every whole path against 800 ps.
+
+Only the top's last timing round (eco_final) and sign-off read these
+budgets. The earlier stages of the flow time with the functional
+constraints alone. The first database built with the budgets is the
+release build, and it has no figures yet.
 
 Elastic buffer depth and alignment window
 -----------------------------------------
@@ -241,7 +289,8 @@ arrival to its port for ``elem_bus`` and from its port to its first flop for
 slice's SDC therefore has 635 ps of output delay on ``elem_bus`` and 635 ps of
 input delay on ``beam_bus``, and the same split on the alignment signals.
 Hold on the short paths of the middle slices needs about 50 ps of delay cells
-at FF.
+at FF. Flat timing of the slices and the top on eco_final meets every bus
+path at SS and FF.
 
 Clock plan
 ----------
@@ -250,7 +299,9 @@ Clock plan
 of insertion and at most 100 ps of skew at SS with the derate applied,
 measured as one window over the flops of all eight slices and the top.
 ``rx_clk`` stays inside its slice, with at most 350 ps of insertion and 80 ps
-of skew.
+of skew. ``ring_clk`` drives the top's ring registers and, through a spine of
+repeaters every 50 um along the row, each slice's ``ring_clk`` pin. No
+insertion or skew limit applies to it.
 
 The top's part of ``core_clk`` is a buffered H-tree with equal branches. The
 ``core_clk`` port stands on the north edge above the boundary of slices 3 and
@@ -279,10 +330,11 @@ registers matches that of the slices' flops.
 
 The tree builder's leaves inside one group still differ by up to about
 110 ps on the routed top, mostly in region 7, which reaches from the strip
-over slice 7 down the delay-line column. The ECO on the routed database
-therefore measures every leaf on the extracted wires and puts delay buffers
-in front of each leaf whose earliest flop arrives more than 92 ps before the
-latest ``core_clk`` flop, as many as keep the leaf under 590 ps.
+over slice 7 down the delay-line column. The clock round on the routed
+database (eco_post) therefore measures every leaf on the extracted wires and
+puts delay buffers in front of each leaf whose earliest flop arrives more
+than 92 ps before the latest ``core_clk`` flop, as many as keep the leaf
+under 590 ps. The last timing round (eco_final) changes no clock.
 
 .. list-table:: ``core_clk`` budget at SS
    :header-rows: 1
@@ -318,15 +370,35 @@ root of each unit's subtree, one per enable, and the tree is built below them.
 Leaf gating would leave about 30% of the gated clock energy toggling above the
 gates.
 
+On the final top (eco_final) the slices' pins are reached at 314.3 to
+320.7 ps (figures-gray), and the slice's own tree adds at most 247.3 ps
+(slice alone). Flat over the slices and the top, figures-clock gives
+593.3 ps of insertion and 92.2 ps of skew: the top's flops at 501.2 to
+593.3 ps and the slices' flops at 536.2 to 568.0 ps. The latest flops are
+the top's own, and 1.7 ps of the insertion limit is left.
+
+Two weaknesses of the built tree are known. The strip above slices 0 to 2
+holds no free-running registers of the top, so the local taps
+``clock_local_0`` to ``2`` drive no loads, yet they are built and switch.
+The clock-reach step (``eco_clock_reach``, run by ``clock.tcl``) finds each
+buffer that it has just inserted by the prefix of its name, so it can wire
+a repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
+against its 60 um aim (top_route_6). It changes delays only, and it is left
+as built so that the committed flow reproduces the database.
+
 Scan
 ----
 
 Flops are replaced by scan flops (SDFH) after the floorplan and stitched by
-placement after global placement, in snake order along the rows, so that a
-chain step is a short local wire. A chain never mixes clocks, and none ends
-on the first stage of a synchronizer. The reset synchronizers are the only
-flops outside the chains, because no scan flop of the library has an
-asynchronous reset.
+placement after global placement, so that a chain step is a short local
+wire. In a slice the flops of one clock are taken in snake order along the
+rows and split evenly over that clock's chains. At the top the chains come
+out of slice 7 at the east end and leave on the west edge, so the top's
+flops are ordered in columns 5 um wide from east to west and dealt round to
+the chains, and every chain runs the length of the strip once. A chain never
+mixes clocks, and none ends on the first stage of a synchronizer. The reset
+synchronizers are the only flops outside the chains, because no scan flop of
+the library has an asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -346,27 +418,35 @@ asynchronous reset.
 
 The counts are those of the first stitched placement of the slice. At the
 top, each core chain passes through eight slices and a quarter of the top's
-core flops, so the longest chain has about 12,000 flops and one load takes
-about 120 us at the 100 MHz shift clock.
+core flops. The top with its slices has 60,997 scan flops (eco_final), of
+which 5,613 are the top's own, so the longest chain has about 13,000 flops
+and one load takes about 130 us at the 100 MHz shift clock.
 
 In shift mode every clock has a 10 ns period, and ``scan_en`` and
 ``test_mode`` are held at 1 by case analysis. The top's scan ports have 3 ns
 outside the block for the pad and the tester's skew. A slice keeps 35% of the
 cycle for its own side, as on the buses, which gives 6.5 ns of input and
-output delay at its ports in shift mode. In functional mode a slice's scan
-ports have the bus budget (635 ps) and the top's have the report stream's
-(490 ps), so that no scan path is left untimed. The flow leaves ``scan_en``
-free, so that hold repair sees the short shift paths between neighbouring
-flops.
+output delay at its ports in shift mode. In functional mode each chain's
+ports take the budget of the other ports of its clock, so that no scan path
+is left untimed: the bus budget (635 ps) on a slice's core chains and the
+report stream's (490 ps) on the top's, and the lane and ring budgets on the
+rx and ring chains. The setup of the top's core chain outputs is not
+checked in functional mode, because they leave from slice 7, a core cycle
+from the west edge, and carry data only in shift mode. Their hold stays
+checked. The flow leaves ``scan_en`` free, so that hold repair sees the
+short shift paths between neighbouring flops.
 
 Floorplan
 ---------
 
 The block is a rectangle of about 4:1 with the PHY row along its south edge.
 The eight slices stand side by side along the south edge with lane ports on
-their south edges. A slice is 1:1.5 at 58% utilization. Its core, element bus,
-beam bus and alignment ports are on its north edge, ring in on the west and
-ring out on the east, so that the ring runs west to east through the row.
+their south edges. A slice is 1:1.5 at 58% utilization. Its core, element
+bus, beam bus, alignment and scan ports are on its north edge, with the scan
+inputs at the west end and the scan outputs at the east end, so that a chain
+crosses one channel to the next slice. Ring in and ring out stand near the
+north corners of the west and east edges, so that the ring runs west to
+east through the row and the top reaches slice 0 from its strip.
 
 The SRAMs stand upright (R0, R180, MX or MY). A FinFET macro cannot be turned
 by 90 degrees against the standard-cell rows, so the flat arrangement of the
@@ -376,18 +456,21 @@ delay-line memories (16.72 x 84 um) are too tall for the strip and stand in a
 column at the east end of the block beside the last slice, joined to the strip.
 The combiner sits at the east end of the strip next to them. The transform and
 the element and beam bus registers sit in the band of the strip next to the
-slices, centred on the boundary of slices 3 and 4. Both streams leave on the
-north edge and the ring enters on the west edge.
+slices, centred on the boundary of slices 3 and 4. The logger memories of
+slices 0 to 3 face east and those of slices 4 to 7 face west, towards the
+transform. Both streams leave on the north edge. The ring input with its
+clock and reset, and every scan and test port, are on the west edge level
+with the strip, and the ring output is on the east edge.
 
 Slices route on M1 to M5 and the top on M1 to M7, so the bus and clock wires
 from the top to the end slices run over the slices on M6 and M7. Slice supply
-pins are M5 straps, and the top's grid has M6 and M7 straps over the whole
-block.
+pins are M5 straps. The top's grid has M5 straps in the strip and M6 and M7
+straps over the whole block, and its M7 straps are the block's supply pins.
 
 The outline is derived from the scan-inserted netlist of the first synthesis
 (see Sizes). The top's utilization is measured over the north strip and the
 east column together, and the channels between slices are reported on their
-own.
+own (9.906 to 9.954 um against 10 um on eco_final).
 
 Power
 -----
@@ -415,11 +498,24 @@ The static drop limit of 2% is shared: 0.5% inside a slice and 1.5% at the
 top, because the drops of the two levels add. For the drop analysis each
 256x64 SRAM draws at least 2 mW and each 256x128 at least 4 mW.
 
+On the final databases the drop is 0.38% (VDD) and 0.35% (VSS) in the
+slice (slice_route_5), and 1.25% and 1.33% at the top with each SRAM at its
+floor (eco_final). Idle is 11.9% of full standard-cell power in the slice
+(slice_route_5). The top's idle power was not measured on eco_final,
+because the power step stopped on the unloaded local taps of the clock plan,
+which have no parasitics in the flow's SPEF. It was 14.0% on eco_fix_1.
+
 Vt use
 ------
 
-LVT is the base Vt for flops and clock buffers, RVT serves paths with slack,
-and SLVT is at most 25% of cells.
+LVT is the base Vt for flops and clock gates, RVT serves paths with slack,
+and SLVT is at most 25% of cells. The clock trees of both levels are built
+from SLVT buffers, to bring the insertion within its limit. In the slice,
+SLVT buffers in clusters of 30 flops took the ``core_clk`` flops from 266.6
+to 301.5 ps down to 244.6 to 267.2 ps at SS, where LVT buffers in the same
+clusters gave 262.3 to 300.4 ps (clock tree trial of the slice on its
+outline goal). The SLVT share is 13.0% in the slice, 6.3% in the top and
+12.3% over both (figures-area on eco_final).
 
 Sizes
 -----
@@ -457,7 +553,9 @@ the measured ones: about 50,000 cells a slice and about 33,000 at the top
 (33,259 at the first synthesis of the top), about 430,000 placed cells in
 all against the estimate of 208,000. Function is neither cut nor padded. The
 ``cells`` settings of the limits stay at 48,000 and 32,000, so sign-off's
-size bar holds each level to 1.5 times them.
+size bar holds each level to 1.5 times them. The final databases place
+50,802 cells in a slice (slice_route_5) and 46,849 at the top (eco_final,
+34,272 at its synthesis), 453,265 in all.
 
 After the scan swap the slice has 6,923 scan flops and 6,852 um2 of cells.
 The first full pass routed 7,226 um2 of cells, a growth of 1.055 over the
@@ -475,14 +573,15 @@ utilization at 1:1.5.
        ring of one row pair for pin access adds about 2%, and the rebuilt
        clock tree may add about 1.6% of cells.
      - at most 13,000 um2 (13,882 at the first full pass). Built: 92.3 x
-       138.2 um, 12,758 um2.
+       138.2 um, 12,758 um2 (slice_route_5).
    * - ``peacock_bae``
      - Eight slices at that goal and seven 10 um channels make a row of
        about 815 um, the delay-line column adds about 99 um, and the north
        strip keeps the height of the first full pass (68.2 um: a logger
        memory, the 24 um band of bus registers and the halos) over a
        3.24 um band south of the slices, about 915 x 212 um.
-     - at most 194,000 um2 (201,026 at the first full pass)
+     - at most 194,000 um2 (201,026 at the first full pass). Built: about
+       908 x 211 um, 191,740 um2 (eco_final).
 
 The top's 53% cannot set its outline. The top's cells and SRAMs (6,112 and
 9,831 um2 at the first full pass) at 53% would fill a strip only about 34 um
@@ -491,7 +590,7 @@ strip could come down towards the memory height with the band's logic
 placed between the logger memories, but even a 46 um strip gives only about
 27%. The top's utilization is therefore measured by the project's area
 script over the north strip and the delay-line column, and stays a listed
-miss with its best figure and this cause.
+miss with its best figure (21.7% on eco_final) and this cause.
 
 The delay-line column is joined to the strip at its east end. A strip tall
 enough for the upright 84 um memories would be about 110 um high and give
@@ -502,9 +601,9 @@ write word is registered next to them (see RTL freeze).
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit b10bbdd. The whole sign-off runs
-of the slice (SIGNOFF PASS) and of the top (its open items are in the
-README) ran on this RTL. From the freeze on, coverage is part of continuous
+The RTL of both levels is frozen at commit b10bbdd. The final databases of
+both levels (slice_route_5 and eco_final) are built from this RTL with the
+one change below. From the freeze on, coverage is part of continuous
 integration, and an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
@@ -517,3 +616,82 @@ element registers of slice 0. The word, its address and its write enable
 are now registered in ``delay_line``, so that the wire ends at a flop and
 the SRAM is written one cycle later at the same address (Peacock-BAE
 interface, Delay line and IQ logger). The slice is unchanged.
+
+The frozen RTL keeps one known fault. After a rearm whose new release phase
+falls one cycle after an element slot of the old phase, the elastic buffer
+counts an underflow although it holds 13 or 14 samples. The lane's
+behaviour is right, and the realignment record lists the count as a miss
+(Lane realignment record in runs, Underflows after the rearm).
+
+Flow and closure
+----------------
+
+Each level is built by make, one target a stage, and a stage runs again
+only when the content of its inputs changes. The top's final database comes
+from three rounds on its global and detailed routes instead of the flow's
+own route and finish stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``lane_slice``
+     - ``peacock_bae``
+   * - synth
+     - Yosys at the slow corner
+     - the same, with the slice as a black box and register arrays mapped
+       to flops word by word
+   * - floorplan
+     - scan swap, core sized from the scan netlist, pins and grid
+     - scan swap, strip sized, slices, SRAMs and pins placed by script, grid
+   * - place
+     - global placement, chains stitched, detailed placement
+     - the same, with the chains along the strip and cells left over the
+       slices lifted to the strip
+   * - cts
+     - tree builder with SLVT buffers in clusters of 30, repair
+     - H-tree trunk and taps, tree builder below the taps and gates, clock
+       reach, tap and gate balancing, ``ring_clk`` spine, repair
+   * - route, finish
+     - routing and GDS (the final database)
+     - not used for the final database
+   * - grt
+     -
+     - global route
+   * - eco_fix
+     -
+     - on the global route: ``test_mode`` spine, slew repair with wires
+       split at 90 um, port-register balancing, setup and hold repair, one
+       detailed route and GDS
+   * - eco_post
+     -
+     - on the routed wires, extracted in a session of their own: leaf delay
+       buffers, slew, setup and hold repair, new cells legalized and their
+       nets routed again
+   * - eco_final
+     -
+     - setup and hold repair on the extracted wires of eco_post, no clock
+       change, with the reset budgets into the slices (the final database)
+
+Every round is a script on the database of the round before, so that make
+can rebuild each database from a clean checkout. A round estimates the wires
+of the nets that it changes, and the routed wires can come out slower
+(eco_post met setup by 11.9 ps on its estimate and missed it by 13.6 ps once
+routed). eco_fix and eco_final repair setup with 25 ps of margin, eco_post
+with 10 ps. The slice repairs setup with 10 ps of margin, because sign-off's
+extraction read about 10 ps less slack than the flow.
+
+Each level is signed off by a whole ``signoff`` run on its final database.
+The project's own scripts cover what that run does not measure: flat timing
+of the slices and the top, the clock, Gray and area figures, scan shift, the
+four-state reset run, idle power and the realignment record. A target that
+is still missed after well-founded attempts stays in sign-off's pending
+list with its best figure and cause, and is never relaxed.
+
+Both levels give SIGNOFF PASS: the slice in 27 checks (slice_route_5) and
+the top in 29 (eco_final, at the configuration of commit 6d0be75). Four
+items stay listed: the top's utilization (21.7%), flat timing
+(``ring_rst_n`` into slice 7 at -40.5 ps, see Reset budgets into the
+slices), the realignment record's underflow count, and the top's idle power,
+which was not measured on eco_final. No ``make signoff`` from an empty build
+folder has run for the top's current flow.
