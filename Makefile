@@ -322,7 +322,7 @@ lane_slice.views peacock_bae.views: %.views:
 	$(call write_view,$*,fast)
 	$(call write_view,$*,typical)
 	cp $(final.$*)/6_final.gds $(final.$*)/6_final.v $(final.$*)/6_final.spef $(views)/$*/
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(views)/$*/
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(wildcard constraints/$*.budget.sdc) $(views)/$*/
 	ls -l $(views)/$*
 views: lane_slice.views peacock_bae.views
 

@@ -15,7 +15,7 @@
 # The slice's own input paths at SS (lane_slice sign-off, func, SS) take
 # 166 ps for core_rst_n (to the clock gates that the reset forces open),
 # 51 ps for rx_rst_n and 47 ps for ring_rst_n; each budget leaves about
-# 30 ps more than that. The value written is the budget less the view's
+# 30 ps more than that. The value written is the budget plus the view's
 # check at the pin (core_rst_n +37 ps, rx_rst_n -40 ps, ring_rst_n -43 ps
 # at SS), so that the required time at the pin is the budget. Flat timing
 # checks the whole path against 800 ps.

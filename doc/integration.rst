@@ -583,7 +583,10 @@ Port budgets
 ------------
 
 The constraints are in ``constraints/peacock_bae.func.sdc`` and
-``constraints/peacock_bae.shift.sdc`` (ps and fF). An input delay is the
+``constraints/peacock_bae.shift.sdc`` (ps and fF). Functional mode also
+reads ``constraints/peacock_bae.budget.sdc``, which bounds the top's share
+of each reset path into the slices and sets nothing at the block's ports.
+An input delay is the
 time that your side may use, from the reference edge to the block's pin.
 An output delay is the time that your side needs after the block's pin, up
 to and including the setup of your register. Every minimum is 0, so your
@@ -766,8 +769,8 @@ must see the reset, with the same again as margin.
      - 120 ns
      - ``core_clk``, ``ring_clk``, and ``rx_clkN`` for the buffers' write
        sides
-     - every core register of the top and the slices, the read sides of the
-       elastic buffers and the core side of every ring node. Lanes keep their
+     - every core register of the top and the slices, both sides of every
+       elastic buffer and the core side of every ring node. Lanes keep their
        link state
    * - ``rx_rst0_n`` to ``rx_rst7_n``
      - 60 ns
