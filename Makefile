@@ -308,6 +308,7 @@ peacock_bae.eco_final: peacock_bae.eco_post
 views := $(BUILD)/views
 define write_view
 	ABSTRACT_VIEWS=1 ABSTRACT_DATABASE=$(PROJECT_ROOT)/$(final.$(1))/6_final.odb \
+	ABSTRACT_SPEF=$(PROJECT_ROOT)/$(final.$(1))/6_final.spef \
 	ABSTRACT_STAGE=finish ABSTRACT_OUT=$(PROJECT_ROOT)/$(views)/$(1) \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_$(2) CORNERS=$(2)
