@@ -306,11 +306,15 @@ peacock_bae.eco_final: peacock_bae.eco_post
 # Hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF
 # and SDC by mode. Each Liberty corner is written in a session of its own.
 views := $(BUILD)/views
+# The flow variant of each level's final database, whose results folder the
+# abstract step reads the routed parasitics from
+variant.lane_slice := base
+variant.peacock_bae := eco_final
 define write_view
+	test -f $(final.$(1))/6_final.spef || { echo "views: no routed parasitics $(final.$(1))/6_final.spef"; exit 1; }
 	ABSTRACT_VIEWS=1 ABSTRACT_DATABASE=$(PROJECT_ROOT)/$(final.$(1))/6_final.odb \
-	ABSTRACT_SPEF=$(PROJECT_ROOT)/$(final.$(1))/6_final.spef \
 	ABSTRACT_STAGE=finish ABSTRACT_OUT=$(PROJECT_ROOT)/$(views)/$(1) \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+	$(call orfs,$(1)) FLOW_VARIANT=$(variant.$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=views_$(2) CORNERS=$(2)
 endef
 

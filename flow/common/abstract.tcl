@@ -14,19 +14,9 @@ if {$::env(ABSTRACT_STAGE) ni {synth floorplan place}} {
 }
 read_sdc $::env(LEVEL_SDC)
 
-# Routed parasitics for a routed database: ABSTRACT_SPEF when given (the
-# top's final database is in a variant of its own), else the base run's.
-# A routed database without them stops here rather than being estimated.
-# Earlier stages are estimated from placement.
-if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
-  set spef $::env(ABSTRACT_SPEF)
-} else {
-  set spef $::env(RESULTS_DIR)/6_final.spef
-}
-if {$::env(ABSTRACT_STAGE) eq "finish"} {
-  if {![file exists $spef]} {
-    utl::error FLW 79 "abstract: no routed parasitics $spef for the database $::env(ABSTRACT_DATABASE)"
-  }
+# Take routed parasitics where they exist, else estimate from placement
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {$::env(ABSTRACT_STAGE) eq "finish" && [file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
