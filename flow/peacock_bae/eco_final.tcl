@@ -31,19 +31,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup, then slew and capacitance, then hold. The setup margin
+# Repair slew and capacitance, then setup, then hold. The setup margin
 # covers the new and rerouted nets, which are estimated here: the clock
 # round before this one met setup by 11.9 ps on its estimate and missed it
 # by 13.6 ps once routed, and a trial of this round with the reset budgets
 # met it by 25.2 ps on its estimate and missed it by 3.8 ps once routed, on
 # a combiner path behind a buffer with 77 loads, whose slew also rose from
 # within the limit (the clock round's sign-off passed every slew) to
-# 321.7 ps against 320 ps. Slew and capacitance are therefore repaired after
-# setup, on the extracted wires, with the margins of the clock round.
+# 321.7 ps against 320 ps. Slew and capacitance are therefore repaired on
+# the extracted wires with the margins of the clock round. That repair goes
+# first: it builds each net's tree from its global route, which a resized
+# cell's new pins no longer meet (RSZ-0074 in a trial with it after setup).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 40 -verbose
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 40 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
 report_worst_slack -max
 report_worst_slack -min
