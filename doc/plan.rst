@@ -670,15 +670,17 @@ own route and finish stages.
        nets routed again
    * - eco_final
      -
-     - setup and hold repair on the extracted wires of eco_post, no clock
-       change, with the reset budgets into the slices (the final database)
+     - on the extracted wires of eco_post, with the reset budgets into the
+       slices: slew and capacitance repair, setup repair, hold repair, no
+       clock change (the final database)
 
 Every round is a script on the database of the round before, so that make
 can rebuild each database from a clean checkout. A round estimates the wires
 of the nets that it changes, and the routed wires can come out slower
 (eco_post met setup by 11.9 ps on its estimate and missed it by 13.6 ps once
-routed). eco_fix and eco_final repair setup with 25 ps of margin, eco_post
-with 10 ps. The slice repairs setup with 10 ps of margin, because sign-off's
+routed). eco_fix repairs setup with 25 ps of margin, eco_post with 10 ps
+and eco_final with 40 ps (a trial at 25 ps missed by 3.8 ps once routed,
+see the run record Release build). The slice repairs setup with 10 ps of margin, because sign-off's
 extraction read about 10 ps less slack than the flow.
 
 Each level is signed off by a whole ``signoff`` run on its final database.
