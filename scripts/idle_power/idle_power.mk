@@ -44,12 +44,14 @@ idle_power_inputs.peacock_bae := IDLE_POWER_NETLIST=$(call idle_results,peacock_
 $(idle_models): scripts/scan_shift/cell_models.tcl
 	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift/cell_models.tcl $@
 
-# Both levels need their routed databases
+# Both levels need their final routed databases: the slice's base run and,
+# for the top, its last ECO round (a clean build has no routed base run of
+# the top)
 define idle_power_level
 	@if [ -z "$(idle_bench)" ]; then echo "FAIL cannot run: LEVEL is lane_slice or peacock_bae, not $(LEVEL)"; exit 1; fi
-	@for level in lane_slice $(LEVEL); do \
-	  if [ ! -f $(idle_build)/$$level/results/asap7/$$level/base/6_final.odb ]; then \
-	    echo "FAIL cannot run: no routed database $(idle_build)/$$level/results/asap7/$$level/base/6_final.odb"; exit 1; \
+	@for database in $(call idle_results,lane_slice)/6_final.odb $(call idle_results,$(LEVEL))/6_final.odb; do \
+	  if [ ! -f $$database ]; then \
+	    echo "FAIL cannot run: no routed database $$database"; exit 1; \
 	  fi; \
 	done
 endef
