@@ -351,9 +351,12 @@ signoff-lane_slice: lane_slice.finish
 	$(call signoff_run,lane_slice)
 signoff-peacock_bae: signoff-lane_slice peacock_bae.eco_final
 	$(call signoff_run,peacock_bae)
-# Flat timing reads what both runs write
+# Flat timing reads what both runs write. The figures run one at a time,
+# because the clock and Gray figures extract each level into the same
+# scratch SPEF (under make -j the top's clock figures once read a SPEF
+# that the Gray figures were writing).
 signoff-figures: signoff-peacock_bae
-	$(MAKE) --no-print-directory -k figures || true
+	$(MAKE) --no-print-directory -j1 -k figures || true
 signoff-checks: lane_slice.finish peacock_bae.eco_final
 	mkdir -p $(BUILD)/signoff
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
