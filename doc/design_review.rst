@@ -106,12 +106,10 @@ by those two runs.
      - Root gates (ICGx4) per unit, the top's window-only units gated, an idle
        budget by unit.
      - idle power script on each level's routed netlist
-     - Closed in the slice at 1.97 of 16.57 mW, 11.9% (slice_route_5). A
-       listed miss at the top (``top_idle_power``), not measured on
-       eco_final because the power step stopped on the nets of three local
-       taps that drive no loads (``clock_local_0`` to ``2``) and have no
-       parasitics in the flow's SPEF. The last figure is 14.0% on
-       eco_fix_1.
+     - Closed in the slice at 1.97 of 16.57 mW, 11.9% (slice_route_5,
+       release_1), and at the top at 21.05 of 149.64 mW, 14.1% (release_1). The power step
+       counts the nets of three local taps that drive no loads
+       (``clock_local_0`` to ``2``) apart, since they have no parasitics.
    * - 9
      - 0.09 um2 per cell undersizes the outline once every flop is a scan
        flop.
@@ -148,11 +146,11 @@ by those two runs.
      - Budget restated at SS with derate, skew and clock variation, and split
        between slice and top.
      - flat timing of the slices and the top at SS and FF
-     - Closed for the buses. Flat timing of eco_final meets every path but
-       one, ``ring_rst_n`` into slice 7 at 840 ps against its 800 ps bound
-       (-40.5 ps at SS), which is a listed miss (``flat_timing``). The
-       reset budgets (plan, Reset budgets into the slices) apply from the
-       release build on, which has no figures yet.
+     - Closed for the buses. Flat timing of release_1 meets the reset
+       paths into the slices (which missed by 40.5 ps on eco_final before
+       the reset budgets, plan, Reset budgets into the slices) and every
+       path but the ``rpt_ready`` input, -8.7 ps at SS on 4 endpoints, a
+       listed miss (``flat_timing``).
    * - 13
      - Free-running SRAM clocks exceed the drop assumption.
      - minor
@@ -297,7 +295,7 @@ These are not review findings, but the final top carries them:
   repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
   against its 60 um aim (top_route_6). The step is left as built so that
   the committed flow reproduces the database.
-* The whole sign-off run of eco_final used the configuration of commit
-  6d0be75, before the top's reset budgets into the slices joined it. No
-  ``make signoff`` from an empty build folder has run for the top's current
-  flow.
+* The last timing round's setup repair can swap a hold buffer to a faster
+  Vt, after which its hold repair delays the same path again; on the
+  ``rpt_ready`` input this left +6.4 ps at the top and -8.7 ps in flat
+  timing (release_1).

@@ -12,9 +12,9 @@ delay-line SRAMs stand in a column at the east end of the slice row. The block
 routes signals on M1 to M7 and takes its supply on M7 straps.
 
 Both levels are signed off: the slice in run slice_route_5 (SIGNOFF PASS in
-27 checks) and the top in run eco_final (SIGNOFF PASS in 29 checks, see the
-run record of the rebuilt top). Figures of the top come from eco_final
-unless a table names another run.
+27 checks) and the top in 28, both in the release build from an empty
+build folder (run release_1, see the run record Release build). Figures of
+the top come from release_1 unless a table names another run.
 
 Outline
 -------
@@ -29,7 +29,7 @@ Outline
    * - ``peacock_bae``
      - 908.118 x 211.140
      - 191,740
-     - eco_final
+     - release_1
    * - ``lane_slice``
      - 92.286 x 138.240
      - 12,758
@@ -37,7 +37,7 @@ Outline
 
 Coordinates below are in um from the die's lower left corner. The core
 starts 0.54 um inside every edge of the die, which leaves one row pair for
-pin access. From south to north, the top has three parts (run eco_final):
+pin access. From south to north, the top has three parts (run release_1):
 
 * a band of rows from y 0.54 to 3.79 that holds the lane ports' buffers,
 * the slice row from y 3.8 to 142.0, with slices 0 to 7 from west to east in
@@ -55,7 +55,7 @@ combiner. The logger SRAMs of slices 0 to 3 are mirrored (MY) and those of
 slices 4 to 7 are not (R0), so that their pins face the transform. No SRAM is
 turned by 90 degrees.
 
-.. list-table:: Macros of the top, in um from the die's lower left corner (run eco_final)
+.. list-table:: Macros of the top, in um from the die's lower left corner (run release_1)
    :header-rows: 1
 
    * - Instance
@@ -171,7 +171,7 @@ and west edges. Each pin is 0.024 um wide and reaches 0.192 um into the die
 from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 ``rx_rstN_n`` between the two halves of the word.
 
-.. list-table:: Lane pins of the top, x of the pin centres in um (run eco_final)
+.. list-table:: Lane pins of the top, x of the pin centres in um (run release_1)
    :header-rows: 1
 
    * - Lane
@@ -220,7 +220,7 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
      - 761.3
      - 763.4
 
-.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run eco_final)
+.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run release_1)
    :header-rows: 1
 
    * - Port
@@ -321,7 +321,7 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 
 ``core_clk`` and ``core_rst_n`` stand on the north edge above the boundary of
 slices 3 and 4, where the core clock tree starts, at x 405.7 and 403.7
-(run eco_final). Bring ``core_clk`` to that
+(run release_1). Bring ``core_clk`` to that
 point. The log stream leaves over the middle of the slice row and the report
 stream over its eastern part. The ring enters on the west edge level with the
 strip and leaves on the east edge above the delay-line column. The test ports
@@ -489,7 +489,7 @@ arrival is the one that the port budgets count from (see Port budgets). It
 lies midway between the early and the late arrival and is taken over the
 top's own registers.
 
-.. list-table:: Clock insertion (run eco_final)
+.. list-table:: Clock insertion (run release_1)
    :header-rows: 1
 
    * - Port
@@ -499,7 +499,7 @@ top's own registers.
      - Mean arrival at FF
    * - ``core_clk``
      - 5,556 in the top, 5,797 in each slice
-     - 501.2 to 593.3 ps (skew 92.2 ps)
+     - 501.2 to 593.4 ps (skew 92.2 ps)
      - 482.7 ps
      - 355.6 ps
    * - ``rx_clkN``
@@ -530,7 +530,7 @@ through a spine of repeaters along the row, each slice's ``ring_clk`` pin, so
 its arrival grows from slice 0 to slice 7. No insertion or skew limit applies
 to ``ring_clk``.
 
-.. list-table:: Arrival at the slices' clock pins, late, in ps (run eco_final)
+.. list-table:: Arrival at the slices' clock pins, late, in ps (run release_1)
    :header-rows: 1
 
    * - Slice
@@ -549,12 +549,12 @@ to ``ring_clk``.
      - 120.0 to 143.5
      - 162.3 / 115.0
    * - 2
-     - 315.5 / 243.0
+     - 315.5 / 243.1
      - 12.8 / 6.2
      - 120.0 to 143.5
      - 228.0 / 163.1
    * - 3
-     - 314.4 / 242.1
+     - 314.5 / 242.2
      - 12.7 / 6.2
      - 120.0 to 143.5
      - 295.5 / 212.4
@@ -688,7 +688,7 @@ pitch) and M7 straps (0.544 um wide at a 10.8 um pitch) over the whole block.
 Only the M7 straps are pins. Each slice's M5 straps join the M6 straps above
 them, and each SRAM's M4 pins join the M5 straps above them.
 
-.. list-table:: Supply pins of the top, vertical straps in um (run eco_final)
+.. list-table:: Supply pins of the top, vertical straps in um (run release_1)
    :header-rows: 1
 
    * - Net
@@ -728,7 +728,7 @@ The drop analysis runs at TT on the power of the bench's sustained workload.
    * - Figure
      - Limit
      - Slice (slice_route_5)
-     - Top with its slices (eco_final)
+     - Top with its slices (release_1)
    * - Drop on ``VDD``
      - 0.5% slice, 1.5% top
      - 0.38%
@@ -888,7 +888,7 @@ Within a slice the chains hold 1,447, 1,448, 1,448 and 1,448 core flops,
 (``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``) are on
 the west edge.
 
-.. list-table:: Scan chains of the top (run eco_final)
+.. list-table:: Scan chains of the top (run release_1)
    :header-rows: 1
 
    * - Input
@@ -978,7 +978,7 @@ the west edge.
 
 The top holds 60,997 flops in its 13 chains, and the longest chain has
 12,972, so one load takes 12,972 shift cycles, 129.7 us at 100 MHz
-(run eco_final).
+(run release_1).
 
 To shift:
 
@@ -1000,16 +1000,20 @@ timing for capture cycles.
 What was not checked
 --------------------
 
-The top passes sign-off in run eco_final. The checks that failed on the
-earlier eco_fix_2 and the fix for each are in the run record of the rebuilt
-top. Setup (+19.6 ps at SS) and several paths into the SRAMs rest on the
-SRAMs' typical-only views and are estimates.
+Both levels pass sign-off in the release build (run release_1): the slice
+in 27 checks and the top in 28. The top's setup (+6.4 ps at SS) and several
+paths into the SRAMs rest on the SRAMs' typical-only views and are
+estimates.
 
-The project's own figures on eco_final miss two targets:
+The project's own figures on release_1 miss two targets:
 
-* flat timing of the slices and the top, setup -40.5 ps at SS on one
-  endpoint, the ring_rst_n port into slice 7 under its 800 ps bound. Hold
-  and shift mode pass.
+* flat timing of the slices and the top, setup -8.7 ps at SS on four
+  endpoints: the ``rpt_ready`` input into the report stream's skid
+  register, which the top alone meets by 6.4 ps. Flat timing counts port
+  budgets from the mean clock arrival over all registers, slices included,
+  which is later than over the top's registers alone, so your side of
+  ``rpt_ready`` should not rely on the last 15 ps of its budget. The reset
+  paths into the slices, func hold and shift mode pass.
 * the top's utilization over the north strip and the delay-line column,
   21.7% against 53%, which is out of reach by the derivation in the
   Peacock-BAE design plan, section Sizes.
@@ -1029,19 +1033,21 @@ The sign-off of both levels does not cover:
   limit.
 
 Scan shift passed through all 13 chains of the top with its slices on
-eco_post and eco_final (60,997 flops, 65,756 cycles). Idle power was not
-measured on the new build (14.0% of full load on eco_fix_1, limit 15%), and
-the hand-off views have not been written from eco_final. Clock insertion
-was measured at SS for the slices' flops, while at FF only the mean arrival
-at the top's registers and the arrival at the slices' pins were measured.
-The insertion figures leave out the SRAMs' clock pins.
+release_1 (60,997 flops, 65,756 cycles). Idle power of the top on
+release_1: 21.049 of 149.642 mW of standard-cell power, 14.1% of full
+load (limit 15%). The hand-off views of both levels were written from
+release_1 (``make views``). Clock insertion was measured at SS for the
+slices' flops, while at FF only the mean arrival at the top's registers and
+the arrival at the slices' pins were measured. The insertion figures leave
+out the SRAMs' clock pins. Three local clock-tap buffers of the top
+(``clock_local_0`` to ``clock_local_2``) drive no load and still switch.
 
 The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical-only
 timing and power model, so these figures are estimates:
 
 * every setup and hold figure on a path into or out of an SRAM, at SS and at
-  FF. The worst hold path of eco_final, +9.0 ps at FF into a logger SRAM's
-  data pins, is one of them; its worst setup path (+19.6 ps at SS, from
+  FF. The worst hold path of release_1, +9.0 ps at FF into a logger SRAM's
+  data pins, is one of them; its worst setup path (+6.4 ps at SS, from
   ``rpt_ready`` into the report stream's skid register) is not.
 * the SRAMs' share of the power on the workload and of the static drop.
   Their Liberty power on the workload is about 0.14 mW each, so the top's
@@ -1052,23 +1058,24 @@ timing and power model, so these figures are estimates:
 Sources of the figures
 ----------------------
 
-Figures of the top come from eco_final, the last timing round on the
-rebuilt top (slice views and layout of slice_route_5). Figures of the slice
-come from slice_route_5 (slice flow of commit 401a9c7). Sign-off results,
-power, drop and timing come from the whole sign-off runs recorded in the run
-records Slice on its outline goal and Top on the shrunk slices with its own
-core_clk tree, and from the README's section Targets and results.
+Figures of the top come from release_1, the build of both levels from an
+empty build folder (slice views and layout of the same build, whose slice
+repeats the sign-off figures of slice_route_5). Figures of the slice come from
+slice_route_5 (slice flow of commit 401a9c7). Sign-off results, power,
+drop and timing come from the whole sign-off runs of release_1, recorded in
+the run record Release build and in the README's section Targets and
+results.
 
 The other tables were generated or measured for this guide:
 
 * The macro, pin, supply and chain tables were generated by
   ``scripts/integration/layout_tables.tcl`` from the routed databases of
-  slice_route_5 and eco_final.
+  slice_route_5 and release_1.
 * The clock insertion tables come from ``scripts/figures/clock.tcl`` (late
-  arrivals at SS, with sign-off's SS parasitics of eco_final) and from
+  arrivals at SS, with sign-off's SS parasitics of release_1) and from
   ``scripts/integration/clock_reference.tcl`` (mean arrivals and pin
   arrivals at SS and FF, with sign-off's SS and FF parasitics of
-  eco_final).
+  release_1).
 
 To generate the tables again, run from the project's root. The slice goes
 first, because the top's chain lengths include the slices'. INTEGRATION_NOTE

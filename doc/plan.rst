@@ -500,10 +500,10 @@ top, because the drops of the two levels add. For the drop analysis each
 
 On the final databases the drop is 0.38% (VDD) and 0.35% (VSS) in the
 slice (slice_route_5), and 1.25% and 1.33% at the top with each SRAM at its
-floor (eco_final). Idle is 11.9% of full standard-cell power in the slice
-(slice_route_5). The top's idle power was not measured on eco_final,
-because the power step stopped on the unloaded local taps of the clock plan,
-which have no parasitics in the flow's SPEF. It was 14.0% on eco_fix_1.
+floor (eco_final and release_1). Idle is 11.9% of full standard-cell
+power in the slice (slice_route_5 and release_1) and 14.1% at the top
+(release_1). The power script counts the unloaded local taps of the clock
+plan apart, since an unloaded net has no parasitics to read.
 
 Vt use
 ------
@@ -690,10 +690,8 @@ four-state reset run, idle power and the realignment record. A target that
 is still missed after well-founded attempts stays in sign-off's pending
 list with its best figure and cause, and is never relaxed.
 
-Both levels give SIGNOFF PASS: the slice in 27 checks (slice_route_5) and
-the top in 29 (eco_final, at the configuration of commit 6d0be75). Four
-items stay listed: the top's utilization (21.7%), flat timing
-(``ring_rst_n`` into slice 7 at -40.5 ps, see Reset budgets into the
-slices), the realignment record's underflow count, and the top's idle power,
-which was not measured on eco_final. No ``make signoff`` from an empty build
-folder has run for the top's current flow.
+Both levels give SIGNOFF PASS in the build from an empty build folder
+(release_1): the slice in 27 checks and the top in 28. Three items stay
+listed: the top's utilization (21.7%), flat timing (``rpt_ready`` into the
+report stream's skid register at -8.7 ps at SS, while the reset paths into
+the slices now pass), and the realignment record's underflow count.

@@ -314,3 +314,21 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 6,397
+   * - eco_trial4 (in release_1)
+     - peacock_bae
+     - last timing round with the reset budgets on eco_post, sign-off timing group and flat timing
+     - +6.4 (SS, signed off)
+     - 
+     - +9.0 (FF)
+     - 0
+     - 0 (router)
+     - 
+   * - release_1 (in release_1)
+     - both
+     - build from an empty build folder, both levels to GDS, whole sign-off runs: SIGNOFF PASS at both levels
+     - slice +0.7, top +6.4 (SS, signed off)
+     - 0
+     - slice +8.4, top +9.0 (FF)
+     - 0
+     - 0
+     - 7,093 / 6,398

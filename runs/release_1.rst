@@ -134,3 +134,79 @@ released on one sample in all rounds of the five seeds, the largest fill was
 19 of 32 (the bench's estimate), no overflow; ``UNDERFLOWS`` counts 1 on
 every lane after the rearm in seeds 1 and 5, the listed counting fault
 (Lane realignment record).
+
+The build from an empty build folder (release_1)
+------------------------------------------------
+
+Build folder created empty under the machine's cache, in a checkout of its
+own. Make built the slice at commit 81ef09f (6 threads); a change to a
+common flow script (later taken back) then restarted the slice's floorplan,
+placement and tree at commit 90b6474, again with 6 threads, after which make
+found the slice's route, finish and views up to date. The top was built
+through eco_post at 90b6474 (8 threads), and ``make -k -j4 NUM_CORES=8
+SIGNOFF_RECORD=peacock_bae signoff views`` at commit 2317fed built eco_final
+and ran the rest. The earlier stages' inputs are the same at all three
+commits, so make found their content digests unchanged.
+
+The build repeated the earlier databases: the top's synthesis netlist is
+identical, its global route has the same 363,243 vias and 694,737 um of
+wire, eco_fix and eco_post the same routed wire length (626,125 and
+626,490 um), and eco_final the same as trial 4 above (626,474 um).
+
+Stage times (s, from the build folder's runtimes.txt): slice synth 135,
+floorplan 64, place 278, cts 142, route 2,187, finish 131, views 91, and
+the restarted floorplan 55, place 235 and cts 122 (an interrupted restart
+took floorplan 52 and place 244); top synth 122, floorplan 56, place 233,
+cts 409, grt 346, eco_fix 5,970, eco_post 2,383, eco_final 2,414, with the
+trials of the last round beside them.
+
+Sign-off runs (signoff 1.6d)::
+
+    SIGNOFF PASS lane_slice: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+      setup +0.7 ps, hold +8.4 ps, power 15.69 mW; record: 17 of 17 figures within 2% of the record
+    SIGNOFF PASS peacock_bae: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+      slack    setup +6.4 ps (SS, rpt_ready to u_report_tx.skid_data[2]), hold +9.0 ps (FF)
+      clocks   clock pin slew 51.4 ps (TT), core port registers within 13.6 ps of the mean
+      ir       drop/VDD 1.2501 %, drop/VSS 1.3283 % (at most 1.5)
+      power    170.4 mW on the workload (TT); mutants 90% / 75%; coverage 99.1% / 98.5%
+      drc      258 rules, clean; lvs, routing, electrical, macros, equiv, gatesim, rtl pass
+      goals    die 191,740 um2 (at most 194,000)
+
+The lock check is not applicable in a checkout outside the project's own
+place; ``signoff lock`` in the project gave LOCK PASS on the same
+configuration.
+
+Project checks (project_checks.txt of the run)::
+
+    PASS scan-shift LEVEL=lane_slice      6,923 flops, 7,688 cycles
+    PASS scan-shift LEVEL=peacock_bae     60,997 flops, 65,756 cycles
+    PASS four-state                       677 signals in 11,317 core cycles
+    PASS idle-power LEVEL=lane_slice      1.969 of 16.571 mW, 11.9%
+    FAIL idle-power LEVEL=peacock_bae     could not run: no routed database .../base/6_final.odb
+
+The top's idle power check looked for a routed base run of the top, which
+only an older build folder had. With the check pointed at the levels' final
+databases (commit d403726) it ran again on the same build:
+PASS, idle standard cells 21.049 mW (clock 9.329) against 149.642 mW on
+the workload, 14.1% (limit 15%), with the three unloaded tap nets counted
+apart.
+
+Figures (make figures inside make signoff)::
+
+    figures-area   slice 57.1%, channels 9.91 to 9.95 um, SLVT 13.0% / 6.5% / 12.3%;
+                   top strip 21.7% against 53% (listed)
+    figures-gray   36 buses pass at SS and FF (SS: write 112.2 ps, skew 30.1 ps;
+                   read 118.8 ps, skew 34.1 ps)
+    figures-flat   func SS setup -8.7 ps on 4 endpoints (rpt_ready), hold +15.0 ps;
+                   func FF setup +171.6 ps, hold +8.4 ps;
+                   shift SS setup +402.2 ps, hold +28.1 ps; shift FF +604.4 ps, +10.2 ps
+    figures-clock  could not run for the top (STA-1670 on the scratch SPEF, which
+                   figures-gray was writing at the same time under make -j)
+
+Run again on the same build with the figures one at a time (commit
+9f623e1): core_clk insertion 593.4 ps and skew 92.2 ps over the slices and
+the top (top flops 501.2 to 593.4 ps, slices' flops 536.2 to 568.0 ps);
+rx_clk 143.8 ps and 23.5 ps over all eight placements; every figure passes.
+
+``make views`` wrote both levels' GDS, LEF, Liberty at SS, TT and FF (one
+session each; the top's from eco_final's own SPEF), netlist, SPEF and SDC.
