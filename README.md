@@ -24,7 +24,8 @@ as every record was made; `make -j4 signoff views` at commit 2317fed built
 the top's last timing round and ran the sign-off. The earlier stages' inputs
 are the same at all three commits, so make found their content digests
 unchanged. Later commits change documents and project scripts only, and no
-stage input.
+stage input: on the release commit, make reports every stage of that build
+folder up to date, from the slice's synthesis to the top's eco_final.
 
 * `lane_slice`: SIGNOFF PASS in 27 checks, its record check included (the
   figures equal those of slice_route_5).
