@@ -4,19 +4,30 @@ source $::env(LEVEL_DIR)/eco_lib.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+source $::env(LEVEL_DIR)/fastroute.tcl
+
+# The extracted wires at both corners
+proc read_extracted {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+  }
+}
+
+# The constraints count the port budgets from the register nearest the mean
+# clock arrival, which they choose when they are read. They are read here on
+# the extracted wires, as sign-off reads them: read before the wires, they
+# took u_spatial_dft.beam_second[0] in place of sign-off's choice, 13.1 ps
+# earlier at SS, and the earlier rounds repaired rpt_ready against it. The
+# wires are read again after the constraints' loads.
+read_extracted
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 # The top's budgets on the reset paths into the slices, which flat timing
 # of the earlier rounds found over their 800 ps bound (ring_rst_n into
 # slice 7 through the global-route ECO's wire repeaters)
 read_sdc $::env(PROJECT_ROOT)/constraints/peacock_bae.budget.sdc
-set block [ord::get_db_block]
-source $::env(LEVEL_DIR)/fastroute.tcl
-
-# Read the extracted wires at both corners
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
-}
+read_extracted
 report_worst_slack -max
 report_worst_slack -min
 set reset_pins [get_pins -quiet {u_slice*/core_rst_n u_slice*/rx_rst_n u_slice*/ring_rst_n}]
@@ -24,6 +35,118 @@ if {[llength $reset_pins] != 24} {
   utl::error FLW 78 "eco: expected 24 slice reset pins, found [llength $reset_pins]"
 }
 report_checks -path_delay max -to $reset_pins -format end -group_path_count 24
+
+# Hold on the core_clk data inputs (rpt_ready, log_ready) is repaired on the
+# branches that need it. The stock hold repair buffers the first net of a
+# failing path whose loads fail, which for an input is the port's own net: on
+# rpt_ready it put two buffers there (64 ps at SS in release_1), ahead of
+# every register the input reaches, for the sake of the report stream's valid
+# flags, and the setup-critical load of the skid register paid for them.
+# The earlier rounds' hold buffers on the port nets are taken off here, the
+# port nets are kept from the repairs, and each register that then misses
+# hold from these inputs gets a buffer at the input pin of its last gate.
+set ready_ports {rpt_ready log_ready}
+
+# Names of the hold repair's buffers chained from a port
+proc port_hold_buffers {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set names {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend names [$inst getName]
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      break
+    }
+  }
+  return $names
+}
+
+# Buffer the last gate input of each path from the ports that misses hold by
+# the margin, until none does or the rounds run out
+proc repair_port_hold {ports margin cell rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -from [get_ports $ports] -path_delay min \
+      -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      set points [get_property $end points]
+      set end_pin [get_property [lindex $points end] pin]
+      # The input pin of the last gate, where that gate drives only this
+      # register; else the register's own pin
+      set load $end_pin
+      if {[llength $points] >= 3} {
+        set gate_out [get_property [lindex $points end-1] pin]
+        set gate_in [get_property [lindex $points end-2] pin]
+        set out_net [get_nets -of_objects $gate_out]
+        if {[llength [get_pins -of_objects $out_net -filter "direction == input"]] == 1 &&
+            [get_full_name [get_cells -of_objects $gate_in]] eq [get_full_name [get_cells -of_objects $gate_out]]} {
+          set load $gate_in
+        }
+      }
+      set iterm [$block findITerm [get_full_name $load]]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $load] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_hold_$inserted -net_name port_hold_net
+      utl::info FLW 79 "eco: port hold buffer port_hold_$inserted before [get_full_name $load] (hold slack [get_property $end slack] ps)"
+      incr inserted
+    }
+  }
+  set left [llength [find_timing_paths -from [get_ports $ports] -path_delay min \
+    -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]]
+  utl::info FLW 80 "eco: $inserted port hold buffers; $left registers from the ports within $margin ps of hold"
+}
+
+set removed {}
+foreach port $ready_ports {
+  set removed [concat $removed [port_hold_buffers $port]]
+}
+utl::info FLW 81 "eco: hold buffers on the ready ports' nets taken off: $removed"
+# The nets of those buffers that stay are rerouted below: their wires still
+# run to the removed cells (the router stopped on rpt_ready, a pin not
+# visited, in the first trial of this round)
+set rewired {}
+foreach name $removed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend rewired [$net getName]
+    }
+  }
+}
+if {[llength $removed] > 0} {
+  # remove_buffers with no names would take every buffer of the design
+  remove_buffers [get_cells $removed]
+}
+foreach port $ready_ports {
+  set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+}
+report_checks -from [get_ports $ready_ports] -path_delay max -format end -group_path_count 5
+report_checks -from [get_ports $ready_ports] -path_delay min -format end -group_path_count 5
 
 # Note where every cell stands
 set before {}
@@ -46,7 +169,13 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 40 -verbose
+repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
+foreach port $ready_ports {
+  unset_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+}
+report_checks -from [get_ports $ready_ports] -path_delay max -format end -group_path_count 5
+report_checks -from [get_ports $ready_ports] -path_delay min -format end -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -to $reset_pins -format end -group_path_count 24
@@ -78,6 +207,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -72,6 +72,22 @@ proc has_load {name} {
   return $loads
 }
 
+# Parasitics of the top and its slices. They are read before the
+# constraints: the port budgets count from the register nearest the mean clock
+# arrival, which the constraints choose when they are read, and sign-off
+# chooses it on the extracted wires. Read before the wires, the choice fell
+# 4.1 ps later at SS on release_1's flat design (rpt_ready -8.7 ps against
+# -4.6 ps) and 13.1 ps earlier on the top alone (+19.6 ps against sign-off's
+# +6.5 ps). They are read again after the constraints' loads.
+proc read_parasitics {top_spef slice_spef slices} {
+  progress "reading $top_spef"
+  read_spef $top_spef
+  foreach slice $slices {
+    progress "reading $slice_spef for [get_full_name $slice]"
+    read_spef -path [get_full_name $slice] $slice_spef
+  }
+}
+
 checked figures-flat {
   set mode [setting FLAT_MODE func]
   set corner [setting FLAT_CORNER slow]
@@ -108,6 +124,9 @@ checked figures-flat {
   }
   puts "     [llength [get_cells -hierarchical *]] instances, slices [join [lsort [lmap slice $slices {get_full_name $slice}]] {, }]"
 
+  # Parasitics before the constraints, and again after their loads
+  read_parasitics $top_spef $slice_spef $slices
+
   # Constraints after the tree, as in the flow
   progress "reading $sdc"
   set ::clock_tree_built 1
@@ -117,14 +136,7 @@ checked figures-flat {
     read_sdc $extra_sdc
   }
   set_propagated_clock [all_clocks]
-
-  # Parasitics, read after the loads that the constraints set
-  progress "reading $top_spef"
-  read_spef $top_spef
-  foreach slice $slices {
-    progress "reading $slice_spef for [get_full_name $slice]"
-    read_spef -path [get_full_name $slice] $slice_spef
-  }
+  read_parasitics $top_spef $slice_spef $slices
   check_annotation
 
   # Worst slack of each check
