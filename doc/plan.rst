@@ -671,8 +671,11 @@ own route and finish stages.
    * - eco_final
      -
      - on the extracted wires of eco_post, with the reset budgets into the
-       slices: slew and capacitance repair, setup repair, hold repair, no
-       clock change (the final database)
+       slices and the constraints read after the wires: the earlier hold
+       buffers on the ``rpt_ready`` and ``log_ready`` port nets taken off,
+       slew and capacitance repair, setup repair, hold of those inputs
+       repaired at each register's last gate, hold repair, no clock change
+       (the final database)
 
 Every round is a script on the database of the round before, so that make
 can rebuild each database from a clean checkout. A round estimates the wires
@@ -682,6 +685,24 @@ routed). eco_fix repairs setup with 25 ps of margin, eco_post with 10 ps
 and eco_final with 40 ps (a trial at 25 ps missed by 3.8 ps once routed,
 see the run record Release build). The slice repairs setup with 10 ps of margin, because sign-off's
 extraction read about 10 ps less slack than the flow.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. Sign-off reads them on the
+extracted wires. eco_final does the same, and reads the wires again after
+the constraints' loads; read before the wires, the constraints chose a
+register 13.1 ps earlier at SS, so that the round repaired ``rpt_ready``
+against a budget 13.1 ps looser than sign-off's. eco_fix and eco_post still
+read the constraints before the wires; their port paths are repaired again
+by eco_final.
+
+The hold repair buffers the first net of a failing path whose loads fail,
+which for an input port is the port's own net. On ``rpt_ready`` it put two
+buffers there, ahead of every register the input reaches, for the report
+stream's valid flags, and the setup-critical load of the skid register
+paid 64 ps at SS for them. eco_final takes such buffers off the
+``rpt_ready`` and ``log_ready`` nets, keeps those nets from the repairs, and
+gives each register that then misses hold from these inputs a buffer at the
+input of its last gate (run record Release 1.1 build).
 
 Each level is signed off by a whole ``signoff`` run on its final database.
 The project's own scripts cover what that run does not measure: flat timing

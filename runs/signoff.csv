@@ -16,7 +16,7 @@ lane_slice,timed_endpoints,27816
 lane_slice,wire_length_um,222168
 peacock_bae,bench_beam_set_cycles,256
 peacock_bae,bench_lane_sample_cycles,8
-peacock_bae,cell_area_um2,6398.04
+peacock_bae,cell_area_um2,6398.33
 peacock_bae,core_area_um2,190532
 peacock_bae,die_area_um2,191740
 peacock_bae,excepted_endpoints,268
@@ -24,8 +24,8 @@ peacock_bae,exceptions,19
 peacock_bae,hold_slack_ns,0.00899
 peacock_bae,max_delays_ns,2.12
 peacock_bae,period_ns,0.976562
-peacock_bae,power_mw,170.442
-peacock_bae,setup_slack_ns,0.006437
+peacock_bae,power_mw,170.44
+peacock_bae,setup_slack_ns,0.016592
 peacock_bae,synth_cells,34272
 peacock_bae,timed_endpoints,25911
-peacock_bae,wire_length_um,626475
+peacock_bae,wire_length_um,626488
