@@ -9,14 +9,14 @@ failing case that was shown, its severity, the fix now in the specification
 (or the reason for none), the test or run that covers it, and its state.
 
 The state is that of the final databases, slice_route_5 for the slice and
-eco_final for the top, as their run records give it, unless a row names an
-earlier run. A row is closed when its test or run passes, and a listed miss
+eco_final of run release_2 for the top, as their run records give it, unless
+a row names an earlier run. A row is closed when its test or run passes, and a listed miss
 when its figure and cause stand in sign-off's pending list. No row is
 open. Bench runs are named by
 their ``+test`` plusarg. Every one of them runs in the bench check of both
 levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
-on eco_final (29 checks), so a row covered by bench runs alone is closed
-by those two runs.
+on eco_final (29 checks), and again in run release_2 (28 and 29 checks), so
+a row covered by bench runs alone is closed by those runs.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +146,12 @@ by those two runs.
      - Budget restated at SS with derate, skew and clock variation, and split
        between slice and top.
      - flat timing of the slices and the top at SS and FF
-     - Closed for the buses. Flat timing of release_1 meets the reset
-       paths into the slices (which missed by 40.5 ps on eco_final before
-       the reset budgets, plan, Reset budgets into the slices) and every
-       path but the ``rpt_ready`` input, -8.7 ps at SS on 4 endpoints, a
-       listed miss (``flat_timing``).
+     - Closed. Flat timing of release_2 passes in both modes at SS and
+       FF: the reset paths into the slices (which missed by 40.5 ps on
+       eco_final before the reset budgets, plan, Reset budgets into the
+       slices) and the ``rpt_ready`` input (+42.4 ps at SS, which missed
+       by 8.7 ps in release_1 until the last timing round stopped delaying
+       it at the port, run record Release 1.1 build).
    * - 13
      - Free-running SRAM clocks exceed the drop assumption.
      - minor
@@ -229,8 +230,8 @@ by those two runs.
        range. Measured flat over the slices and the top.
      - clock figures script on the routed top with the slices; hold at FF on
        the crossings of slices 3 and 4
-     - Closed. The skew is 92.2 ps (figures-clock on eco_final), with the
-       top's flops at 501.2 to 593.3 ps and the slices' at 536.2 to
+     - Closed. The skew is 92.3 ps (figures-clock on release_2), with the
+       top's flops at 499.3 to 591.5 ps and the slices' at 534.4 to
        568.0 ps, and flat hold is +8.4 ps at FF. The window holds only with
        the leaf delay buffers of eco_post. Before them the skew was 124.2 ps
        (top_route_6).
@@ -295,7 +296,11 @@ These are not review findings, but the final top carries them:
   repeater to the wrong leaf. Its farthest buffer-to-sink span is 102 um
   against its 60 um aim (top_route_6). The step is left as built so that
   the committed flow reproduces the database.
-* The last timing round's setup repair can swap a hold buffer to a faster
-  Vt, after which its hold repair delays the same path again; on the
-  ``rpt_ready`` input this left +6.4 ps at the top and -8.7 ps in flat
-  timing (release_1).
+* Until release_2, the last timing round's hold repair put its buffers on
+  the ``rpt_ready`` port net, ahead of the setup-critical skid register,
+  and its setup repair could swap them to a faster Vt, after which the hold
+  repair delayed the path again (+6.4 ps at the top and -8.7 ps in flat
+  timing in release_1). eco_final now repairs the hold of the ready inputs
+  at each register's last gate. The two earlier rounds (eco_fix, eco_post)
+  still read the constraints before the extracted wires, so their port
+  reference differs from sign-off's; eco_final repairs those paths again.

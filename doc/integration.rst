@@ -11,10 +11,13 @@ eight IQ logger SRAMs fill a strip along the north edge, and the three
 delay-line SRAMs stand in a column at the east end of the slice row. The block
 routes signals on M1 to M7 and takes its supply on M7 straps.
 
-Both levels are signed off: the slice in run slice_route_5 (SIGNOFF PASS in
-27 checks) and the top in 28, both in the release build from an empty
-build folder (run release_1, see the run record Release build). Figures of
-the top come from release_1 unless a table names another run.
+Both levels are signed off in run release_2 (see the run record Release
+1.1 build): the slice in 28 checks, repeating the figures of its run
+slice_route_5, and the top in 29. release_2 rebuilt the top's last timing
+round on the build of release_1, which built both levels from an empty
+build folder (run record Release build); the outline, pins, macros, supply
+straps, scan chains and clock tree are those of release_1. Figures of the
+top come from release_2 unless a table names another run.
 
 Outline
 -------
@@ -29,7 +32,7 @@ Outline
    * - ``peacock_bae``
      - 908.118 x 211.140
      - 191,740
-     - release_1
+     - release_2
    * - ``lane_slice``
      - 92.286 x 138.240
      - 12,758
@@ -37,7 +40,7 @@ Outline
 
 Coordinates below are in um from the die's lower left corner. The core
 starts 0.54 um inside every edge of the die, which leaves one row pair for
-pin access. From south to north, the top has three parts (run release_1):
+pin access. From south to north, the top has three parts (run release_2):
 
 * a band of rows from y 0.54 to 3.79 that holds the lane ports' buffers,
 * the slice row from y 3.8 to 142.0, with slices 0 to 7 from west to east in
@@ -55,7 +58,7 @@ combiner. The logger SRAMs of slices 0 to 3 are mirrored (MY) and those of
 slices 4 to 7 are not (R0), so that their pins face the transform. No SRAM is
 turned by 90 degrees.
 
-.. list-table:: Macros of the top, in um from the die's lower left corner (run release_1)
+.. list-table:: Macros of the top, in um from the die's lower left corner (run release_2)
    :header-rows: 1
 
    * - Instance
@@ -171,7 +174,7 @@ and west edges. Each pin is 0.024 um wide and reaches 0.192 um into the die
 from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 ``rx_rstN_n`` between the two halves of the word.
 
-.. list-table:: Lane pins of the top, x of the pin centres in um (run release_1)
+.. list-table:: Lane pins of the top, x of the pin centres in um (run release_2)
    :header-rows: 1
 
    * - Lane
@@ -220,7 +223,7 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
      - 761.3
      - 763.4
 
-.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run release_1)
+.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run release_2)
    :header-rows: 1
 
    * - Port
@@ -321,7 +324,7 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 
 ``core_clk`` and ``core_rst_n`` stand on the north edge above the boundary of
 slices 3 and 4, where the core clock tree starts, at x 405.7 and 403.7
-(run release_1). Bring ``core_clk`` to that
+(run release_2). Bring ``core_clk`` to that
 point. The log stream leaves over the middle of the slice row and the report
 stream over its eastern part. The ring enters on the west edge level with the
 strip and leaves on the east edge above the delay-line column. The test ports
@@ -489,7 +492,7 @@ arrival is the one that the port budgets count from (see Port budgets). It
 lies midway between the early and the late arrival and is taken over the
 top's own registers.
 
-.. list-table:: Clock insertion (run release_1)
+.. list-table:: Clock insertion (run release_2)
    :header-rows: 1
 
    * - Port
@@ -499,9 +502,9 @@ top's own registers.
      - Mean arrival at FF
    * - ``core_clk``
      - 5,556 in the top, 5,797 in each slice
-     - 501.2 to 593.4 ps (skew 92.2 ps)
-     - 482.7 ps
-     - 355.6 ps
+     - 499.3 to 591.5 ps (skew 92.3 ps)
+     - 481.5 ps
+     - 354.7 ps
    * - ``rx_clkN``
      - 1,077 in slice N
      - 120.0 to 143.8 ps
@@ -530,7 +533,7 @@ through a spine of repeaters along the row, each slice's ``ring_clk`` pin, so
 its arrival grows from slice 0 to slice 7. No insertion or skew limit applies
 to ``ring_clk``.
 
-.. list-table:: Arrival at the slices' clock pins, late, in ps (run release_1)
+.. list-table:: Arrival at the slices' clock pins, late, in ps (run release_2)
    :header-rows: 1
 
    * - Slice
@@ -688,7 +691,7 @@ pitch) and M7 straps (0.544 um wide at a 10.8 um pitch) over the whole block.
 Only the M7 straps are pins. Each slice's M5 straps join the M6 straps above
 them, and each SRAM's M4 pins join the M5 straps above them.
 
-.. list-table:: Supply pins of the top, vertical straps in um (run release_1)
+.. list-table:: Supply pins of the top, vertical straps in um (run release_2)
    :header-rows: 1
 
    * - Net
@@ -728,7 +731,7 @@ The drop analysis runs at TT on the power of the bench's sustained workload.
    * - Figure
      - Limit
      - Slice (slice_route_5)
-     - Top with its slices (release_1)
+     - Top with its slices (release_2)
    * - Drop on ``VDD``
      - 0.5% slice, 1.5% top
      - 0.38%
@@ -888,7 +891,7 @@ Within a slice the chains hold 1,447, 1,448, 1,448 and 1,448 core flops,
 (``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``) are on
 the west edge.
 
-.. list-table:: Scan chains of the top (run release_1)
+.. list-table:: Scan chains of the top (run release_2)
    :header-rows: 1
 
    * - Input
@@ -978,7 +981,7 @@ the west edge.
 
 The top holds 60,997 flops in its 13 chains, and the longest chain has
 12,972, so one load takes 12,972 shift cycles, 129.7 us at 100 MHz
-(run release_1).
+(run release_2).
 
 To shift:
 
@@ -1000,23 +1003,23 @@ timing for capture cycles.
 What was not checked
 --------------------
 
-Both levels pass sign-off in the release build (run release_1): the slice
-in 27 checks and the top in 28. The top's setup (+6.4 ps at SS) and several
-paths into the SRAMs rest on the SRAMs' typical-only views and are
-estimates.
+Both levels pass sign-off in run release_2: the slice in 28 checks and the
+top in 29. The top's setup (+16.6 ps at SS) and several paths into the
+SRAMs rest on the SRAMs' typical-only views and are estimates.
 
-The project's own figures on release_1 miss two targets:
+Flat timing of the slices and the top passes in both modes at SS and FF on
+release_2 (func setup +0.7 ps at SS inside the slices, as in the slice
+alone; ``rpt_ready`` into the report stream's skid register +42.4 ps at SS).
+The port budgets count from the register nearest the mean clock arrival,
+and that mean lies later over every register of the flat design than over
+the top's own registers; on release_2 this costs ``rpt_ready`` 12.1 ps in
+flat timing against the top alone (+54.5 ps). The budgets that this guide gives
+count from the top's own registers, as sign-off counts them.
 
-* flat timing of the slices and the top, setup -8.7 ps at SS on four
-  endpoints: the ``rpt_ready`` input into the report stream's skid
-  register, which the top alone meets by 6.4 ps. Flat timing counts port
-  budgets from the mean clock arrival over all registers, slices included,
-  which is later than over the top's registers alone, so your side of
-  ``rpt_ready`` should not rely on the last 15 ps of its budget. The reset
-  paths into the slices, func hold and shift mode pass.
-* the top's utilization over the north strip and the delay-line column,
-  21.7% against 53%, which is out of reach by the derivation in the
-  Peacock-BAE design plan, section Sizes.
+The project's own figures on release_2 miss one target: the top's
+utilization over the north strip and the delay-line column, 21.7% against
+53%, which is out of reach by the derivation in the Peacock-BAE design
+plan, section Sizes.
 
 The sign-off of both levels does not cover:
 
@@ -1033,10 +1036,10 @@ The sign-off of both levels does not cover:
   limit.
 
 Scan shift passed through all 13 chains of the top with its slices on
-release_1 (60,997 flops, 65,756 cycles). Idle power of the top on
-release_1: 21.049 of 149.642 mW of standard-cell power, 14.1% of full
+release_2 (60,997 flops, 65,756 cycles). Idle power of the top on
+release_2: 21.047 of 149.641 mW of standard-cell power, 14.1% of full
 load (limit 15%). The hand-off views of both levels were written from
-release_1 (``make views``). Clock insertion was measured at SS for the
+release_2 (``make views``). Clock insertion was measured at SS for the
 slices' flops, while at FF only the mean arrival at the top's registers and
 the arrival at the slices' pins were measured. The insertion figures leave
 out the SRAMs' clock pins. Three local clock-tap buffers of the top
@@ -1046,9 +1049,9 @@ The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical-only
 timing and power model, so these figures are estimates:
 
 * every setup and hold figure on a path into or out of an SRAM, at SS and at
-  FF. The worst hold path of release_1, +9.0 ps at FF into a logger SRAM's
-  data pins, is one of them; its worst setup path (+6.4 ps at SS, from
-  ``rpt_ready`` into the report stream's skid register) is not.
+  FF. The worst hold path of release_2, +9.0 ps at FF into a logger SRAM's
+  data pins, is one of them; its worst setup path (+16.6 ps at SS, inside
+  the combiner) is not.
 * the SRAMs' share of the power on the workload and of the static drop.
   Their Liberty power on the workload is about 0.14 mW each, so the top's
   sign-off configuration adds the difference to 2 mW (256x64) and 4 mW
@@ -1058,24 +1061,25 @@ timing and power model, so these figures are estimates:
 Sources of the figures
 ----------------------
 
-Figures of the top come from release_1, the build of both levels from an
+Figures of the top come from release_2, which rebuilt the top's last
+timing round on the build of release_1, the build of both levels from an
 empty build folder (slice views and layout of the same build, whose slice
 repeats the sign-off figures of slice_route_5). Figures of the slice come from
 slice_route_5 (slice flow of commit 401a9c7). Sign-off results, power,
-drop and timing come from the whole sign-off runs of release_1, recorded in
-the run record Release build and in the README's section Targets and
+drop and timing come from the whole sign-off runs of release_2, recorded in
+the run record Release 1.1 build and in the README's section Targets and
 results.
 
 The other tables were generated or measured for this guide:
 
 * The macro, pin, supply and chain tables were generated by
   ``scripts/integration/layout_tables.tcl`` from the routed databases of
-  slice_route_5 and release_1.
+  slice_route_5 and release_2.
 * The clock insertion tables come from ``scripts/figures/clock.tcl`` (late
-  arrivals at SS, with sign-off's SS parasitics of release_1) and from
+  arrivals at SS, with sign-off's SS parasitics of release_2) and from
   ``scripts/integration/clock_reference.tcl`` (mean arrivals and pin
   arrivals at SS and FF, with sign-off's SS and FF parasitics of
-  release_1).
+  release_2).
 
 To generate the tables again, run from the project's root. The slice goes
 first, because the top's chain lengths include the slices'. INTEGRATION_NOTE

@@ -370,12 +370,12 @@ root of each unit's subtree, one per enable, and the tree is built below them.
 Leaf gating would leave about 30% of the gated clock energy toggling above the
 gates.
 
-On the final top (eco_final) the slices' pins are reached at 314.3 to
-320.7 ps (figures-gray), and the slice's own tree adds at most 247.3 ps
+On the final top (release_2) the slices' pins are reached at 312.4 to
+320.7 ps (figures-clock), and the slice's own tree adds at most 247.3 ps
 (slice alone). Flat over the slices and the top, figures-clock gives
-593.3 ps of insertion and 92.2 ps of skew: the top's flops at 501.2 to
-593.3 ps and the slices' flops at 536.2 to 568.0 ps. The latest flops are
-the top's own, and 1.7 ps of the insertion limit is left.
+591.5 ps of insertion and 92.3 ps of skew: the top's flops at 499.3 to
+591.5 ps and the slices' flops at 534.4 to 568.0 ps. The latest flops are
+the top's own, and 3.5 ps of the insertion limit is left.
 
 Two weaknesses of the built tree are known. The strip above slices 0 to 2
 holds no free-running registers of the top, so the local taps
@@ -711,8 +711,10 @@ four-state reset run, idle power and the realignment record. A target that
 is still missed after well-founded attempts stays in sign-off's pending
 list with its best figure and cause, and is never relaxed.
 
-Both levels give SIGNOFF PASS in the build from an empty build folder
-(release_1): the slice in 27 checks and the top in 28. Three items stay
-listed: the top's utilization (21.7%), flat timing (``rpt_ready`` into the
-report stream's skid register at -8.7 ps at SS, while the reset paths into
-the slices now pass), and the realignment record's underflow count.
+Both levels gave SIGNOFF PASS in the build from an empty build folder
+(release_1): the slice in 27 checks and the top in 28, with flat timing
+missing by 8.7 ps at SS on ``rpt_ready``. After the change to eco_final
+above, run release_2 rebuilt that round on the same build folder: SIGNOFF
+PASS for the slice in 28 checks and for the top in 29, and flat timing
+passes in both modes at SS and FF. Two items stay listed: the top's
+utilization (21.7%) and the realignment record's underflow count.

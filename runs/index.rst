@@ -332,3 +332,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 7,093 / 6,398
+   * - release_2 (in release_2)
+     - both
+     - last timing round rebuilt on release_1's build (constraints after the wires, port hold at the last gates), whole sign-off runs: SIGNOFF PASS at both levels; flat timing passes in both modes
+     - slice +0.7, top +16.6 (SS, signed off); flat +0.7
+     - 0
+     - slice +8.4, top +9.0 (FF)
+     - 0
+     - 0
+     - 7,093 / 6,398

@@ -14,51 +14,46 @@ eleven SRAMs.
 
 ![Routed top](runs/peacock_bae_route.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is declared on the commit that carries this note. Its figures
-come from one build of both levels from an empty build folder (run
-release_1, runs/release_1.rst). Make built the slice at commits 81ef09f and
-90b6474 (6 threads) and the top through eco_post at 90b6474 (8 threads),
-as every record was made; `make -j4 signoff views` at commit 2317fed built
-the top's last timing round and ran the sign-off. The earlier stages' inputs
-are the same at all three commits, so make found their content digests
-unchanged. Later commits change documents and project scripts only, and no
-stage input: on the release commit, make reports every stage of that build
-folder up to date, from the slice's synthesis to the top's eco_final.
+Release 1.1 is declared on the commit that carries this note. Its figures
+come from run release_2 (runs/release_2.rst): `make -k -j4 NUM_CORES=8
+SIGNOFF_RECORD=peacock_bae signoff views` at commit 9cf465e, in the build
+folder of release 1.0. That folder was built from empty by release_1 (runs/release_1.rst); make
+found every stage up to the top's eco_post up to date by the content of its
+inputs, and rebuilt the top's last timing round (eco_final), whose script
+changed. So release_2 is not itself a build from an empty folder; its
+earlier stages are release_1's. Later commits change documents and
+project scripts only, and no stage input.
 
-* `lane_slice`: SIGNOFF PASS in 27 checks, its record check included (the
-  figures equal those of slice_route_5).
-* `peacock_bae`: SIGNOFF PASS in 28 checks, written to the record
-  (runs/signoff.csv). The lock check is not applicable in a build folder
-  outside the project's own place; `signoff lock` in the project gives LOCK
-  PASS on the same configuration.
+What changed from 1.0: the last timing round reads the constraints after
+the extracted wires, so that the port budgets count from the register that
+sign-off chooses, and repairs the hold of the `rpt_ready` and `log_ready`
+inputs at each register's last gate instead of on the port net, where two
+hold buffers had delayed the report stream's setup-critical skid register
+load by 64 ps. Flat timing reads the wires before the constraints too.
+
+* `lane_slice`: SIGNOFF PASS in 28 checks (lock included), its record check
+  included (the figures equal those of slice_route_5).
+* `peacock_bae`: SIGNOFF PASS in 29 checks (lock included), written to the
+  record (runs/signoff.csv): setup +16.6 ps at SS (was +6.4 ps), hold
+  +9.0 ps at FF.
 * Project checks: scan shift of both levels, the four-state reset run and
-  the slice's idle power pass. The top's idle power check stopped on a
-  script fault in that run (it looked for a routed base run of the top,
-  which a clean build does not have); with the fault fixed it was run again
-  on the same build: 21.049 of 149.642 mW, 14.1% of full load, PASS.
-* Project figures: the slice's utilization, channels, SLVT share, rx_clk
-  and slice clocks, every Gray bus, flat hold and flat shift mode pass. The
-  top's clock figures stopped in that run on a scratch SPEF that the Gray
-  figures were writing at the same time (the figures now run one at a time)
-  and were run again on the same build: core_clk insertion 593.4 ps and skew
-  92.2 ps over the slices and the top, every clock figure passes.
+  idle power of both levels pass (top 21.047 of 149.641 mW, 14.1%).
+* Project figures: flat timing passes in both modes at SS and FF (the
+  `rpt_ready` path +42.4 ps at SS, was -8.7 ps); core_clk insertion
+  591.5 ps and skew 92.3 ps over the slices and the top; every Gray bus,
+  channel, the slice's utilization and the SLVT shares pass.
 * `make views` wrote GDS, LEF, Liberty at SS, TT and FF (one session a
   corner), netlist, SPEF and the SDCs of both levels.
 
 Listed as missed (signoff/pending), each with its cause:
 
-* flat timing: func setup -8.7 ps at SS on 4 endpoints, `rpt_ready` into
-  the report stream's skid register. The last timing round's setup repair
-  swapped that input's hold buffer to SLVT and its hold repair then added a
-  second one (runs/release_1.rst). The reset paths into the slices, which
-  missed by 40.5 ps before, now pass.
 * the top's utilization, 21.7% of the north strip and the delay-line column
   against 53%, out of reach at the slices' outline (plan, Sizes);
 * the realignment record: every slice's `UNDERFLOWS` counts 1 after a
   rearm in two of five seeds, a counting fault in the elastic buffer with
-  the RTL frozen (runs/realign.rst).
+  the RTL frozen (runs/realign.rst, run again on release_2's netlists).
 
 Weaknesses found and left as built: the clock tree builds three local-tap
 buffers (`clock_local_0` to `clock_local_2`) that have no load, because the
@@ -66,42 +61,47 @@ strip above slices 0 to 2 holds no free-running register of the top; the
 tree's clock-reach step finds its buffers by name prefix, which can wire a
 repeater to another leaf (farthest buffer-to-sink span 102 um against its
 60 um aim). Both need a change to the tree scripts and a new build of the
-top. The SRAM models are typical-only, so every figure on an SRAM path and
-the SRAMs' share of power are estimates.
+top. The two ECO rounds before eco_final still read the constraints before
+the wires; eco_final repairs their port paths again. The SRAM models are
+typical-only, so every figure on an SRAM path and the SRAMs' share of power
+are estimates.
+
+Release 1.0 (runs/release_1.rst) was declared on commit 30a594a with both
+levels signed off and flat timing missing by 8.7 ps on `rpt_ready`.
 
 ## Targets and results
 
-Figures are from release_1 unless the run column names another.
+Figures are from release_2 unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_1, signoff |
-| core_clk period, top | 976.5625 ps | met: setup +6.4 ps (SS, `rpt_ready` into the report skid register), hold +9.0 ps (FF), every mode and corner | release_1, signoff |
-| Flat timing, slices and top | met | func setup -8.7 ps at SS on 4 endpoints (`rpt_ready`, see above); func hold +15.0 ps (SS), +8.4 ps (FF); func setup +171.6 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +10.2 ps (FF) | release_1, figures-flat |
-| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.1 ps to spare) and in flat timing | release_1, signoff and figures-flat |
+| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_2, signoff |
+| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps), hold +9.0 ps (FF), every mode and corner | release_2, signoff |
+| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_2, figures-flat |
+| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_2, signoff and figures-flat |
 | Placed WNS within 5% of the period | >= -49 ps | slice -0.1 ps (slice_place_2); top +0.55 ps after the tree, +0.12 ps after global routing | slice_place_2, top_route_4 |
-| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_1, bench workload |
-| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_1, bench workload |
-| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 49,619 at synthesis, 50,802 placed after routing | release_1 |
-| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,853 placed after the ECO rounds | release_1 |
-| Slice utilization | 58% | 57.1% routed | release_1, figures-area |
-| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_1, figures-area |
-| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_1, figures-area |
-| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_1, signoff goals |
-| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 593.4 ps, 92.2 ps (top flops 501.2 to 593.4 ps, slices' flops 536.2 to 568.0 ps; slice alone 247.3 ps, 25.3 ps) | release_1, figures-clock |
-| Port-register skew, top | within 49 ps of the mean | 13.6 ps worst (clocks check) | release_1, signoff |
-| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_1, signoff |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.8 ps and 23.5 ps over all eight placements | release_1, figures-clock |
-| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_1, figures-gray |
-| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of eco_final and slice_route_5 (Lane realignment record in runs) |
-| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_1, figures-area |
-| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_1, signoff |
-| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_1, signoff |
-| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice passes | release_1, signoff coverage |
-| Mutants caught (all / control) | 85% / 70% | top 90% / 75%; slice passes | release_1, signoff mutants |
-| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_1, scan-shift |
-| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_1, four-state |
-| Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.049 of 149.642 mW, 14.1% (rerun on the same build after the check's fix) | release_1, idle-power |
+| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_2, bench workload |
+| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_2, bench workload |
+| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 49,619 at synthesis, 50,802 placed after routing | release_2 |
+| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds | release_2 |
+| Slice utilization | 58% | 57.1% routed | release_2, figures-area |
+| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_2, figures-area |
+| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_2, figures-area |
+| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_2, signoff goals |
+| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (top flops 499.3 to 591.5 ps, slices' flops 534.4 to 568.0 ps; slice alone 247.3 ps, 25.3 ps) | release_2, figures-clock |
+| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS) (clocks check) | release_2, signoff |
+| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_2, signoff |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.8 ps and 23.5 ps over all eight placements | release_2, figures-clock |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_2, figures-gray |
+| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of release_2 (eco_final and slice_route_5) (Lane realignment record in runs) |
+| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_2, figures-area |
+| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_2, signoff |
+| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_2, signoff |
+| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice passes | release_2, signoff coverage |
+| Mutants caught (all / control) | 85% / 70% | top 90% / 80%; slice passes | release_2, signoff mutants |
+| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_2, scan-shift |
+| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_2, four-state |
+| Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_2, idle-power |
 
 ## What is closed and what is open
 
@@ -113,13 +113,14 @@ reference model, the RTL of both levels (frozen at b10bbdd, with the
 delay-line write register after it), the self-checking testbench with the
 reset cases of the requirements (runs/reset_tests.rst), constraints for both
 modes, scan insertion and stitching by placement, both levels signed off
-from one clean build, the designed core_clk H-tree with leaf balancing, the
-Gray pointer record (runs/gray_skew.rst), scan shift of all chains, the
-hand-off views.
+(release_1 from an empty build folder, release_2 with the last timing round
+rebuilt), flat timing of the slices and the top in both modes at SS and FF,
+the designed core_clk H-tree with leaf balancing, the Gray pointer record
+(runs/gray_skew.rst), scan shift of all chains, the hand-off views.
 
-Open (signoff/pending): flat timing on the `rpt_ready` input (-8.7 ps), the
-top's utilization, and the realignment record's underflow count; the two
-tree weaknesses above.
+Open (signoff/pending): the top's utilization and the realignment record's
+underflow count; the weaknesses above (two in the tree, the constraint
+order of the two earlier ECO rounds).
 
 ## Using it
 
