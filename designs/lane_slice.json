@@ -67,7 +67,8 @@
       "+test=retrigger",
       "+test=closeddrop",
       "+test=realign +seed=2",
-      "+test=packets"
+      "+test=packets",
+      "+test=packets +offset=1"
     ],
     "timescale": "1ns/1ps",
     "data": [

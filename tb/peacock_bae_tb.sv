@@ -1479,6 +1479,8 @@ module peacock_bae_tb;
     real deadline;
     logic [15:0] value;
     int count;
+    int offset;
+    int first_sent;
 
     load_elements({case_dir, "/packets_split/elements.hex"});
     load_packets("packets_split");
@@ -1496,10 +1498,17 @@ module peacock_bae_tb;
     wait_ns(64.0 * 256.0 * core_period);
 
     // Meet the correlators at index offset 0, where the channel 38 and 39 records come from phase 0,
-    // the channel 38 one ahead of a weaker phase 2 detection
+    // the channel 38 one ahead of a weaker phase 2 detection. At offset 1 (+offset=1) beam 4 detects
+    // channel 37 at phase 2 and again, weaker, at phase 0 two samples later, so the record must keep
+    // the first and stronger one.
+    if (!$value$plusargs("offset=%d", offset))
+      offset = 0;
+    if (offset != 0 && offset != 1)
+      fail($sformatf("offset %0d, where the packets run takes 0 or 1", offset));
+    first_sent = offset == 0 ? 204 : 205;
     data_source = SOURCE_CASE;
     case_periodic = 1'b0;
-    case_start = case_start_at(3);
+    case_start = case_start_at(offset == 0 ? 3 : 0);
     $display("bench: split case on beams %0d, %0d and %0d starts at instant %0d", mapped_beam(4), mapped_beam(5),
              mapped_beam(0), case_start);
     hammer_packets(3'b001);
@@ -1510,12 +1519,13 @@ module peacock_bae_tb;
     check_log(8'd0, 2);
 
     // Check when the capture starts. In the model the first channel 37 record comes from beam 4,
-    // whose phase 0 detects at channel sample 200, so it is sent after sample 203. The capture
-    // must begin LOG_DELAY element slots after that sample ends, with less than a multiframe of
-    // latency.
-    if (log_sample_start - case_start - 37 < 32 * 204 || log_sample_start - case_start - 37 >= 32 * 205)
+    // whose phase 0 detects at channel sample 200 at offset 0, so it is sent after sample 203 (at
+    // offset 1 beams 4 and 5 detect at phase 2 at sample 201, and send after sample 204). The
+    // capture must begin LOG_DELAY element slots after that sample ends, with less than a
+    // multiframe of latency.
+    if (log_sample_start - case_start - 37 < 32 * first_sent || log_sample_start - case_start - 37 >= 32 * (first_sent + 1))
       fail($sformatf("capture from the first record starts at line %0d, expected %0d to %0d", log_sample_start - case_start,
-                     32 * 204 + 37, 32 * 205 + 36));
+                     32 * first_sent + 37, 32 * (first_sent + 1) + 36));
     $display("bench: capture from the first record starts at line %0d", log_sample_start - case_start);
     hammer_packets(3'b110);
 
@@ -1530,7 +1540,7 @@ module peacock_bae_tb;
       fail($sformatf("%0d packet reports, expected %0d", packet_count.size(), expected_packets));
     for (int p = 0; p < expected_packets; p++)
       check_packet(p);
-    check_fields(0, drops);
+    check_fields(offset, drops);
     check_log_flags(0, int'(last_log[0][58:52]));
     expect_register(0, PACKETS, 16'hFFFF, 16'(expected_packets));
     expect_register(0, DETECT_DROPS, 16'hFFFF, 16'(drops));
