@@ -304,3 +304,85 @@ These are not review findings, but the final top carries them:
   at each register's last gate. The two earlier rounds (eco_fix, eco_post)
   still read the constraints before the extracted wires, so their port
   reference differs from sign-off's; eco_final repairs those paths again.
+
+Surviving mutants
+-----------------
+
+Both levels pass the mutant bars, but some drawn mutants survive every
+bench run (the sign-off runs of release_2). All but two were traced to
+their effect at the ports. One got a better test; for the others no
+stimulus within the specification was found that shows a difference at the
+block's ports, ring registers or streams, so they stay as survivors and are
+listed here (RTL and draw unchanged).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - State
+   * - top 109 (control)
+     - ``corr.sv``: the tie-break term of ``improve`` stuck at 1, so a
+       correlator takes every later detection in slice 4
+     - Caught by the packets run at index offset 1 (``+offset=1``), where
+       beam 4 detects channel 37 at phase 2 and again, weaker, at phase 0
+       two samples later, so the record's fields no longer match the
+       model's. With it the top's control bar is 17 of
+       20 (bench, gate-level, coverage and mutant checks of both levels run
+       again after release_2).
+   * - top 3 (all)
+     - ``combiner.sv``: bit 0 of ``engine_state`` read as 0 in the
+       ``ENGINE_BIT`` compare that writes ``pdu_octets``
+     - ``ENGINE_BIT`` is 8, so the compare also matches 9, a state code that
+       the engine never takes (its default returns to idle). Equivalent;
+       the check's proof did not finish on the whole design.
+   * - top 111 (control)
+     - ``delay_line.sv``: ``debug_take`` without ``!debug_valid`` in delay
+       line 0
+     - The extra read comes while the debug value is still valid. With the
+       selection unchanged it reads the same word. A new ``DL_SELECT`` would
+       have to reach the core exactly one cycle after a refresh read, and the
+       ring keeps two core-side requests about 140 core cycles apart, so
+       ``DL_DATA`` settles to the same value before any read. Core-side
+       traces with and without it were the same in five runs.
+   * - top 18, slice 22 (all)
+     - ``reset_sync.sv``: the first stage of the ring reset synchronizer
+       stuck at 1
+     - The ring logic leaves reset one ``ring_clk`` edge earlier. The
+       interface specification asks the ring master to wait 4 ``ring_clk``
+       cycles after ``ring_rst_n`` rises, and promises nothing for frames
+       sent earlier, so no test may depend on that edge.
+   * - top 25, slice 12 (all)
+     - a clock gate's enable stuck at 1 (``report_tx`` busy term; the DDC's
+       window term)
+     - The gate stays open while its unit is idle, and no bench run sees a
+       difference at the ports. The units behind these gates were not
+       traced further, so it is not shown that only power changes. The idle
+       power check measures what the gates save (14.1% and 11.9% of full
+       load, release_2).
+   * - top 97 (control)
+     - ``corr_phase.sv``: the clear of ``row_valid`` never clears, slice 6
+     - The value only matters when a clear comes while ``beat`` is 3. A
+       window starts on a multiframe strobe, at least a multiframe after the
+       last sample, so the extra row never completes and its metric is
+       replaced before use.
+   * - top 98 (control)
+     - ``ddc.sv``: ``hold_i`` loaded every cycle, slice 7
+     - The transform's beam output changes only on the edge where the beam
+       valid flag rises, and ``hold_i`` is read while it holds that value,
+       so the mixer sees the same input.
+   * - slice 21 (all)
+     - a write to the discriminator's ``stage_valid`` array at the wrong
+       index
+     - Only a clearing write can be misplaced, which leaves one stage's flag
+       set through a reset or window start. The data pipeline was flushed
+       with zeros, and the correlators take an unfilled entry as 0 as well,
+       so every metric and detection is unchanged.
+   * - slice 25 (all)
+     - ``lane_rx.sv``: bit 3 of the next ``position_q`` inverted outside
+       the data state
+     - In the data state words arrive in a fixed pattern of three, so the
+       flips cancel wherever ``position_q`` is 0; an exhaustive comparison
+       over 96,000 cycles put the multiframe marker on the same samples. Any
+       blocked pair leaves the data state, and the count restarts alike.

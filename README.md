@@ -23,8 +23,12 @@ folder of release 1.0. That folder was built from empty by release_1 (runs/relea
 found every stage up to the top's eco_post up to date by the content of its
 inputs, and rebuilt the top's last timing round (eco_final), whose script
 changed. So release_2 is not itself a build from an empty folder; its
-earlier stages are release_1's. Later commits change documents and
-project scripts only, and no stage input.
+earlier stages are release_1's. Later commits change no stage input: on the
+release commit make reports every stage of that build folder up to date.
+They change documents, project scripts and the testbench, which gained one
+run after release_2 (the packets run at correlator index offset 1, for a
+surviving mutant); the bench, gate-level, coverage and mutant checks of
+both levels were run again with it (runs/release_2.rst).
 
 What changed from 1.0: the last timing round reads the constraints after
 the extracted wires, so that the port budgets count from the register that
@@ -64,7 +68,9 @@ repeater to another leaf (farthest buffer-to-sink span 102 um against its
 top. The two ECO rounds before eco_final still read the constraints before
 the wires; eco_final repairs their port paths again. The SRAM models are
 typical-only, so every figure on an SRAM path and the SRAMs' share of power
-are estimates.
+are estimates. Mutants that survive every bench run are listed with what
+was found about each in the design review, section Surviving mutants; two
+of them, clock gate enables held on, were not traced.
 
 Release 1.0 (runs/release_1.rst) was declared on commit 30a594a with both
 levels signed off and flat timing missing by 8.7 ps on `rpt_ready`.
@@ -97,8 +103,8 @@ Figures are from release_2 unless the run column names another.
 | SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_2, figures-area |
 | Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_2, signoff |
 | Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_2, signoff |
-| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice passes | release_2, signoff coverage |
-| Mutants caught (all / control) | 85% / 70% | top 90% / 80%; slice passes | release_2, signoff mutants |
+| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_2, signoff coverage, and again after it |
+| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | mutant checks of both levels after release_2 with the offset-1 packets run (top control 80% in release_2's whole run) |
 | Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_2, scan-shift |
 | Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_2, four-state |
 | Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_2, idle-power |
@@ -131,7 +137,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the slice flow to placement, early sign-off of both levels and the floorplan check (1,175 s in CI on the last landing) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the slice flow to placement, early sign-off of both levels and the floorplan check (984 s in CI on the last landing; 1,039 s in a local `.ci/run` with an empty HOME on commit 18661d3, beside other runs) |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
