@@ -67,8 +67,7 @@
       "+test=retrigger",
       "+test=closeddrop",
       "+test=realign +seed=2",
-      "+test=packets",
-      "+test=packets +offset=1"
+      "+test=packets"
     ],
     "timescale": "1ns/1ps",
     "data": [

@@ -325,10 +325,10 @@ listed here (RTL and draw unchanged).
    * - top 109 (control)
      - ``corr.sv``: the tie-break term of ``improve`` stuck at 1, so a
        correlator takes every later detection in slice 4
-     - Caught by the packets run at index offset 1 (``+offset=1``), where
-       beam 4 detects channel 37 at phase 2 and again, weaker, at phase 0
-       two samples later, so the record's fields no longer match the
-       model's. With it the top's control bar is 17 of
+     - Caught by the packets run, which after a reset sends its case again
+       at index offset 1, where beam 4 detects channel 37 at phase 2 and
+       again, weaker, at phase 0 two samples later, so the record's fields
+       no longer match the model's. With it the top's control bar is 17 of
        20 (bench, gate-level, coverage and mutant checks of both levels run
        again after release_2).
    * - top 3 (all)

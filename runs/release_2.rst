@@ -183,38 +183,48 @@ parasitics (runs/gray_skew.rst), the routed picture of the top and the
 integration guide's tables (the pin, macro, supply and chain tables are the
 same as release_1's; the clock tables moved by up to 1.9 ps).
 
-Bench run added after the run
------------------------------
+Bench change after the run
+--------------------------
 
 Every surviving mutant of release_2's mutant checks was traced to its
 effect at the ports (design review, section Surviving mutants). Top
 control mutant 109 (``corr.sv``, the tie-break of ``improve`` stuck at 1 in
 slice 4) needs two detections of one channel in one four-sample choice with
 the later one weaker. The packets case gives that at correlator index offset
-1, so the packets run now also runs there (``+test=packets +offset=1``, in
-both levels' run lists); the offset-0 run is unchanged. With the mutant
-emulated in slice 4 the new run fails on the model's fields. The checks were
-run again on both levels with ``signoff run --only
-bench,gatesim,coverage,mutants`` (same databases as release_2):
+1. A run of its own for it failed sign-off's design check (13 runs, at most
+12), so the packets run now resets the block after its first pass and sends
+the case again at offset 1, where it checks the packets, their fields and
+the counters but takes no capture (the capture timing is checked in the
+first pass). With the mutant emulated in slice 4 a run at offset 1 fails on
+the model's fields. The run takes about 11 s instead of 5 s, its watchdog
+700 us instead of 420 us.
+
+The checks that the bench feeds were run again on both levels with
+``signoff run --only lock,design,bench,gatesim,coverage,mutants`` (same
+databases as release_2):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - release_2 (whole runs)
-     - after the added run
+     - after the change
+   * - lock, design
+     - pass
+     - pass (12 runs)
    * - bench
-     - top 24 items, slice 17
-     - top 25, slice 18, pass
+     - top 24 items, slice 17, pass
+     - the same, pass; packets run 11.3 s of 35.4 s for all runs
+       (summed, 8 at a time on a loaded machine)
    * - gatesim
      - 24 items each, pass
-     - 26 items each, pass
-   * - coverage, top
-     - 99.1% lines, 98.5% branches
-     - 99.1%, 98.5%
+     - 24 items each, pass
+   * - coverage (lines / branches)
+     - top 99.1% / 98.5%
+     - top 99.1% / 98.5%, slice 98.9% / 98.3%
    * - mutants, top (all / control)
      - 27 of 30 / 16 of 20
-     - 27 of 30 / 17 of 20 (109 caught by ``packets,offset=1``)
+     - 27 of 30 / 17 of 20 (109 caught by the packets run)
    * - mutants, slice (all / control)
      - 26 of 30 / 20 of 20
      - 26 of 30 / 20 of 20
@@ -223,8 +233,8 @@ What this run did not do
 ------------------------
 
 * It did not build from an empty build folder, as said above.
-* The whole sign-off runs of release_2 used the bench before the added
-  run; only the four checks above were run with it.
+* The whole sign-off runs of release_2 used the bench before this change;
+  only the checks above were run with it.
 * eco_fix and eco_post still read the constraints before the wires. Their
   port paths are repaired again by eco_final; changing them restarts the
   top from eco_fix.

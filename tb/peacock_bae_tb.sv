@@ -1475,21 +1475,32 @@ module peacock_bae_tb;
 
   // The split case on beams 4, 3 and 0, with a capture started by the first record
   task automatic test_packets();
-    int drops;
-    real deadline;
-    logic [15:0] value;
-    int count;
-    int offset;
-    int first_sent;
-
     load_elements({case_dir, "/packets_split/elements.hex"});
     load_packets("packets_split");
     load_fields("packets_split");
+    packets_pass(0);
+
+    // Reset and send the case again at index offset 1, without a capture
+    reset_all();
+    packet_words.delete();
+    packet_first.delete();
+    packet_count.delete();
+    packets_pass(1);
+  endtask
+
+  task automatic packets_pass(input int offset);
+    int drops;
+    real deadline;
+    int count;
+
+    data_source = SOURCE_ZERO;
     bring_up(0.0, 40.0);
 
     // Let the first packet's record start a capture
-    ring_write(0, LOG_DELAY, 16'd37);
-    ring_write(0, LOG_CTRL, 16'd2);
+    if (offset == 0) begin
+      ring_write(0, LOG_DELAY, 16'd37);
+      ring_write(0, LOG_CTRL, 16'd2);
+    end
     count = logs_done + 1;
 
     // Open the window 64 multiframes ahead of the case, so that every correlator has taken far
@@ -1498,14 +1509,9 @@ module peacock_bae_tb;
     wait_ns(64.0 * 256.0 * core_period);
 
     // Meet the correlators at index offset 0, where the channel 38 and 39 records come from phase 0,
-    // the channel 38 one ahead of a weaker phase 2 detection. At offset 1 (+offset=1) beam 4 detects
-    // channel 37 at phase 2 and again, weaker, at phase 0 two samples later, so the record must keep
-    // the first and stronger one.
-    if (!$value$plusargs("offset=%d", offset))
-      offset = 0;
-    if (offset != 0 && offset != 1)
-      fail($sformatf("offset %0d, where the packets run takes 0 or 1", offset));
-    first_sent = offset == 0 ? 204 : 205;
+    // the channel 38 one ahead of a weaker phase 2 detection. At offset 1 beam 4 detects channel 37
+    // at phase 2 and again, weaker, at phase 0 two samples later, so the record must keep the first
+    // and stronger one.
     data_source = SOURCE_CASE;
     case_periodic = 1'b0;
     case_start = case_start_at(offset == 0 ? 3 : 0);
@@ -1514,19 +1520,20 @@ module peacock_bae_tb;
     hammer_packets(3'b001);
 
     // Take no capture for later packets
-    wait_log(count, 30.0);
-    ring_write(0, LOG_CTRL, 16'd0);
-    check_log(8'd0, 2);
+    if (offset == 0) begin
+      wait_log(count, 30.0);
+      ring_write(0, LOG_CTRL, 16'd0);
+      check_log(8'd0, 2);
 
-    // Check when the capture starts. In the model the first channel 37 record comes from beam 4,
-    // whose phase 0 detects at channel sample 200 at offset 0, so it is sent after sample 203 (at
-    // offset 1 beams 4 and 5 detect at phase 2 at sample 201, and send after sample 204). The
-    // capture must begin LOG_DELAY element slots after that sample ends, with less than a
-    // multiframe of latency.
-    if (log_sample_start - case_start - 37 < 32 * first_sent || log_sample_start - case_start - 37 >= 32 * (first_sent + 1))
-      fail($sformatf("capture from the first record starts at line %0d, expected %0d to %0d", log_sample_start - case_start,
-                     32 * first_sent + 37, 32 * (first_sent + 1) + 36));
-    $display("bench: capture from the first record starts at line %0d", log_sample_start - case_start);
+      // Check when the capture starts. In the model the first channel 37 record comes from beam 4,
+      // whose phase 0 detects at channel sample 200, so it is sent after sample 203. The capture
+      // must begin LOG_DELAY element slots after that sample ends, with less than a multiframe of
+      // latency.
+      if (log_sample_start - case_start - 37 < 32 * 204 || log_sample_start - case_start - 37 >= 32 * 205)
+        fail($sformatf("capture from the first record starts at line %0d, expected %0d to %0d", log_sample_start - case_start,
+                       32 * 204 + 37, 32 * 205 + 36));
+      $display("bench: capture from the first record starts at line %0d", log_sample_start - case_start);
+    end
     hammer_packets(3'b110);
 
     deadline = $realtime + 200000.0;
@@ -1541,7 +1548,8 @@ module peacock_bae_tb;
     for (int p = 0; p < expected_packets; p++)
       check_packet(p);
     check_fields(offset, drops);
-    check_log_flags(0, int'(last_log[0][58:52]));
+    if (offset == 0)
+      check_log_flags(0, int'(last_log[0][58:52]));
     expect_register(0, PACKETS, 16'hFFFF, 16'(expected_packets));
     expect_register(0, DETECT_DROPS, 16'hFFFF, 16'(drops));
   endtask
@@ -3185,7 +3193,7 @@ module peacock_bae_tb;
 
     case (test_name)
       "workload":     timeout_us = 420.0;
-      "packets":      timeout_us = 420.0;
+      "packets":      timeout_us = 700.0;
       "window":       timeout_us = 300.0;
       default:        timeout_us = 200.0;
     endcase

@@ -25,10 +25,10 @@ inputs, and rebuilt the top's last timing round (eco_final), whose script
 changed. So release_2 is not itself a build from an empty folder; its
 earlier stages are release_1's. Later commits change no stage input: on the
 release commit make reports every stage of that build folder up to date.
-They change documents, project scripts and the testbench, which gained one
-run after release_2 (the packets run at correlator index offset 1, for a
-surviving mutant); the bench, gate-level, coverage and mutant checks of
-both levels were run again with it (runs/release_2.rst).
+They change documents, project scripts and the testbench, whose packets
+run now sends its case a second time after a reset, at correlator index
+offset 1, for a surviving mutant; the bench, gate-level, coverage and
+mutant checks of both levels were run again with it (runs/release_2.rst).
 
 What changed from 1.0: the last timing round reads the constraints after
 the extracted wires, so that the port budgets count from the register that
@@ -104,7 +104,7 @@ Figures are from release_2 unless the run column names another.
 | Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_2, signoff |
 | Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_2, signoff |
 | Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_2, signoff coverage, and again after it |
-| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | mutant checks of both levels after release_2 with the offset-1 packets run (top control 80% in release_2's whole run) |
+| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | mutant checks of both levels after release_2 with the second packets pass (top control 80% in release_2's whole run) |
 | Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_2, scan-shift |
 | Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_2, four-state |
 | Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_2, idle-power |
