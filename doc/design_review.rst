@@ -309,8 +309,8 @@ Surviving mutants
 -----------------
 
 Both levels pass the mutant bars, but some drawn mutants survive every
-bench run (the sign-off runs of release_2). All but two were traced to
-their effect at the ports. One got a better test; for the others no
+bench run (the sign-off runs of release_2). Each was traced to its effect
+at the ports. One got a better test; for the others no
 stimulus within the specification was found that shows a difference at the
 block's ports, ring registers or streams, so they stay as survivors and are
 listed here (RTL and draw unchanged).
@@ -353,14 +353,31 @@ listed here (RTL and draw unchanged).
        interface specification asks the ring master to wait 4 ``ring_clk``
        cycles after ``ring_rst_n`` rises, and promises nothing for frames
        sent earlier, so no test may depend on that edge.
-   * - top 25, slice 12 (all)
-     - a clock gate's enable stuck at 1 (``report_tx`` busy term; the DDC's
-       window term)
-     - The gate stays open while its unit is idle, and no bench run sees a
-       difference at the ports. The units behind these gates were not
-       traced further, so it is not shown that only power changes. The idle
-       power check measures what the gates save (14.1% and 11.9% of full
-       load, release_2).
+   * - slice 12 (all)
+     - ``lane_slice.sv``: the window terms of the DDC gate's enable stuck
+       at 1, so ``ddc_clk`` runs while the window is closed
+     - The DDC's front end (``slot``, ``dump_pending``, the beam registers)
+       and the tail of its pipeline keep moving while the window is closed.
+       The first edge of a window is clocked in both designs and clears
+       every register that holds state (slot, step and tag flags, CIC
+       integrators and combs, compensation history, NCO phases,
+       ``fresh``); the rest only carry data behind those flags. The channel
+       words leave only when ``produced`` is set, which needs a bank load
+       inside the current window. A monitor on slice 0 saw the same DDC
+       state one edge after every window start, and checksums of every
+       output matched in all 12 bench runs: only power changes.
+   * - top 25 (all)
+     - ``peacock_bae.sv``: the busy term of the report gate's enable stuck
+       at 1, so ``report_clk`` runs while ``report_tx`` is idle
+     - With the gate closed every register behind it already loads its own
+       value (no record offered, ``rpt_valid`` and ``skid_valid`` low), and
+       a monitor saw no change on closed edges in 9 of the 12 runs. In the
+       other 3 the first edge of a core reset clears ``lane_events`` and
+       ``last_was_status`` one edge earlier than the unmutated gate allows.
+       The interface specification holds ``core_rst_n`` low for 120 ns and
+       answers no ring read meanwhile, so nothing outside sees it: only
+       power changes. The idle power check measures what the gates save
+       (14.1% and 11.9% of full load, release_2).
    * - top 97 (control)
      - ``corr_phase.sv``: the clear of ``row_valid`` never clears, slice 6
      - The value only matters when a clear comes while ``beat`` is 3. A

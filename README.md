@@ -69,8 +69,9 @@ top. The two ECO rounds before eco_final still read the constraints before
 the wires; eco_final repairs their port paths again. The SRAM models are
 typical-only, so every figure on an SRAM path and the SRAMs' share of power
 are estimates. Mutants that survive every bench run are listed with what
-was found about each in the design review, section Surviving mutants; two
-of them, clock gate enables held on, were not traced.
+was found about each in the design review, section Surviving mutants; the
+two that hold a clock gate's enable on were traced by simulation and
+change only power.
 
 Release 1.0 (runs/release_1.rst) was declared on commit 30a594a with both
 levels signed off and flat timing missing by 8.7 ps on `rpt_ready`.
