@@ -9,13 +9,15 @@ failing case that was shown, its severity, the fix now in the specification
 (or the reason for none), the test or run that covers it, and its state.
 
 The state is that of the final databases, slice_route_5 for the slice and
-eco_final of run release_2 for the top, as their run records give it, unless
+eco_final of run release_2 for the top (built again file for file by
+release_3 from an empty build folder), as their run records give it, unless
 a row names an earlier run. A row is closed when its test or run passes, and a listed miss
 when its figure and cause stand in sign-off's pending list. No row is
 open. Bench runs are named by
 their ``+test`` plusarg. Every one of them runs in the bench check of both
 levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
-on eco_final (29 checks), and again in run release_2 (28 and 29 checks), so
+on eco_final (29 checks), and again in runs release_2 and release_3 (28
+and 29 checks), so
 a row covered by bench runs alone is closed by those runs.
 
 .. list-table::
@@ -146,7 +148,7 @@ a row covered by bench runs alone is closed by those runs.
      - Budget restated at SS with derate, skew and clock variation, and split
        between slice and top.
      - flat timing of the slices and the top at SS and FF
-     - Closed. Flat timing of release_2 passes in both modes at SS and
+     - Closed. Flat timing of release_2 and release_3 passes in both modes at SS and
        FF: the reset paths into the slices (which missed by 40.5 ps on
        eco_final before the reset budgets, plan, Reset budgets into the
        slices) and the ``rpt_ready`` input (+42.4 ps at SS, which missed
@@ -230,7 +232,7 @@ a row covered by bench runs alone is closed by those runs.
        range. Measured flat over the slices and the top.
      - clock figures script on the routed top with the slices; hold at FF on
        the crossings of slices 3 and 4
-     - Closed. The skew is 92.3 ps (figures-clock on release_2), with the
+     - Closed. The skew is 92.3 ps (figures-clock on release_2 and release_3), with the
        top's flops at 499.3 to 591.5 ps and the slices' at 534.4 to
        568.0 ps, and flat hold is +8.4 ps at FF. The window holds only with
        the leaf delay buffers of eco_post. Before them the skew was 124.2 ps
@@ -309,8 +311,8 @@ Surviving mutants
 -----------------
 
 Both levels pass the mutant bars, but some drawn mutants survive every
-bench run (the sign-off runs of release_2). Each was traced to its effect
-at the ports. One got a better test; for the others no
+bench run (the sign-off runs of release_2 and release_3). Each was traced
+to its effect at the ports. One got a better test; for the others no
 stimulus within the specification was found that shows a difference at the
 block's ports, ring registers or streams, so they stay as survivors and are
 listed here (RTL and draw unchanged).
@@ -328,15 +330,29 @@ listed here (RTL and draw unchanged).
      - Caught by the packets run, which after a reset sends its case again
        at index offset 1, where beam 4 detects channel 37 at phase 2 and
        again, weaker, at phase 0 two samples later, so the record's fields
-       no longer match the model's. With it the top's control bar is 17 of
-       20 (bench, gate-level, coverage and mutant checks of both levels run
-       again after release_2).
+       no longer match the model's. Caught in the mutant checks run after
+       release_2 and in release_3's whole run.
    * - top 3 (all)
      - ``combiner.sv``: bit 0 of ``engine_state`` read as 0 in the
        ``ENGINE_BIT`` compare that writes ``pdu_octets``
      - ``ENGINE_BIT`` is 8, so the compare also matches 9, a state code that
        the engine never takes (its default returns to idle). Equivalent;
        the check's proof did not finish on the whole design.
+   * - top 93 (control)
+     - ``combiner.sv``: the ``ENGINE_BIT`` case match stuck at 1 in the
+       logic of ``crc_correct``
+     - ``crc_correct`` of the served channel is also written in the other
+       engine states while ``finish`` holds. ``finish`` depends only on the
+       channel's symbol count and length, which change in ``ENGINE_BIT``,
+       so it holds only in the states of the last symbol, and that
+       symbol's ``ENGINE_BIT`` edge writes the final value after them and
+       queues the record. The record reads the value only after that edge.
+       The mutant checks run after release_2 set it aside by sign-off's
+       rule for changes that reach no output, without proof, and drew
+       another; in release_3's whole run that analysis did not finish and
+       it counts as a survivor, so the top's control bar is 16 of 20 there
+       against 17 of 20 in the earlier run. No bench change was made for
+       it.
    * - top 111 (control)
      - ``delay_line.sv``: ``debug_take`` without ``!debug_valid`` in delay
        line 0

@@ -17,7 +17,11 @@ slice_route_5, and the top in 29. release_2 rebuilt the top's last timing
 round on the build of release_1, which built both levels from an empty
 build folder (run record Release build); the outline, pins, macros, supply
 straps, scan chains and clock tree are those of release_1. Figures of the
-top come from release_2 unless a table names another run.
+top come from release_2 unless a table names another run. Run release_3
+(run record Build from an empty build folder) built both levels again from
+an empty build folder at the release 1.2 sources and gave the same
+netlists, routed wire and sign-off figures, so every figure of this guide
+holds for it as well.
 
 Outline
 -------
@@ -1003,8 +1007,8 @@ timing for capture cycles.
 What was not checked
 --------------------
 
-Both levels pass sign-off in run release_2: the slice in 28 checks and the
-top in 29. The top's setup (+16.6 ps at SS) and several paths into the
+Both levels pass sign-off in runs release_2 and release_3: the slice in
+28 checks and the top in 29. The top's setup (+16.6 ps at SS) and several paths into the
 SRAMs rest on the SRAMs' typical-only views and are estimates.
 
 Flat timing of the slices and the top passes in both modes at SS and FF on

@@ -370,7 +370,8 @@ root of each unit's subtree, one per enable, and the tree is built below them.
 Leaf gating would leave about 30% of the gated clock energy toggling above the
 gates.
 
-On the final top (release_2) the slices' pins are reached at 312.4 to
+On the final top (release_2, whose databases release_3 built again file
+for file) the slices' pins are reached at 312.4 to
 320.7 ps (figures-clock), and the slice's own tree adds at most 247.3 ps
 (slice alone). Flat over the slices and the top, figures-clock gives
 591.5 ps of insertion and 92.3 ps of skew: the top's flops at 499.3 to
@@ -716,5 +717,8 @@ Both levels gave SIGNOFF PASS in the build from an empty build folder
 missing by 8.7 ps at SS on ``rpt_ready``. After the change to eco_final
 above, run release_2 rebuilt that round on the same build folder: SIGNOFF
 PASS for the slice in 28 checks and for the top in 29, and flat timing
-passes in both modes at SS and FF. Two items stay listed: the top's
-utilization (21.7%) and the realignment record's underflow count.
+passes in both modes at SS and FF. Run release_3 then built both levels
+from an empty build folder at the final sources and repeated release_2's
+databases file for file, with SIGNOFF PASS at both levels and every
+project check passing. Two items stay listed: the top's utilization
+(21.7%) and the realignment record's underflow count.

@@ -341,3 +341,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 7,093 / 6,398
+   * - release_3 (in release_3)
+     - both
+     - both levels from an empty build folder at the release 1.2 sources; netlists and routes equal release_2's file for file, whole sign-off runs: SIGNOFF PASS at both levels; flat timing passes in both modes
+     - slice +0.7, top +16.6 (SS, signed off); flat +0.7
+     - 0
+     - slice +8.4, top +9.0 (FF)
+     - 0
+     - 0
+     - 7,093 / 6,398

@@ -14,40 +14,36 @@ eleven SRAMs.
 
 ![Routed top](runs/peacock_bae_route.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is declared on the commit that carries this note. Its figures
-come from run release_2 (runs/release_2.rst): `make -k -j4 NUM_CORES=8
-SIGNOFF_RECORD=peacock_bae signoff views` at commit 9cf465e, in the build
-folder of release 1.0. That folder was built from empty by release_1 (runs/release_1.rst); make
-found every stage up to the top's eco_post up to date by the content of its
-inputs, and rebuilt the top's last timing round (eco_final), whose script
-changed. So release_2 is not itself a build from an empty folder; its
-earlier stages are release_1's. Later commits change no stage input: on the
-release commit make reports every stage of that build folder up to date.
-They change documents, project scripts and the testbench, whose packets
-run now sends its case a second time after a reset, at correlator index
-offset 1, for a surviving mutant; the bench, gate-level, coverage and
-mutant checks of both levels were run again with it (runs/release_2.rst).
+Release 1.2 is declared on the commit that carries this note. Its figures
+come from run release_3 (runs/release_3.rst): a build of both levels from
+an empty build folder at commit 0c692dd, by `make NUM_CORES=6
+lane_slice.abstract` (run at commit 0309759, which differs from 0c692dd
+only in documents) and then `make -k -j4 NUM_CORES=8
+SIGNOFF_RECORD=peacock_bae signoff views`. Later commits change only
+documents and records; no stage input and no testbench file.
 
-What changed from 1.0: the last timing round reads the constraints after
-the extracted wires, so that the port budgets count from the register that
-sign-off chooses, and repairs the hold of the `rpt_ready` and `log_ready`
-inputs at each register's last gate instead of on the port net, where two
-hold buffers had delayed the report stream's setup-critical skid register
-load by 64 ps. Flat timing reads the wires before the constraints too.
+The build repeated release_2's databases file for file (slice netlist and
+views, top synthesis netlist, and the netlists and routed wire of the three
+ECO rounds), so the layout, timing, power and project figures equal
+release_2's. What changed from release 1.1 is the testbench: its packets
+run sends its case a second time after a reset, at correlator index offset
+1, which catches one more mutant of the top's control logic (109). Release 1.1
+(runs/release_2.rst) changed the last timing round to read the constraints
+after the extracted wires and to repair the ready inputs' hold at each
+register's last gate.
 
 * `lane_slice`: SIGNOFF PASS in 28 checks (lock included), its record check
   included (the figures equal those of slice_route_5).
 * `peacock_bae`: SIGNOFF PASS in 29 checks (lock included), written to the
-  record (runs/signoff.csv): setup +16.6 ps at SS (was +6.4 ps), hold
-  +9.0 ps at FF.
+  record (runs/signoff.csv): setup +16.6 ps at SS, hold +9.0 ps at FF.
 * Project checks: scan shift of both levels, the four-state reset run and
   idle power of both levels pass (top 21.047 of 149.641 mW, 14.1%).
 * Project figures: flat timing passes in both modes at SS and FF (the
-  `rpt_ready` path +42.4 ps at SS, was -8.7 ps); core_clk insertion
-  591.5 ps and skew 92.3 ps over the slices and the top; every Gray bus,
-  channel, the slice's utilization and the SLVT shares pass.
+  `rpt_ready` path +42.4 ps at SS); core_clk insertion 591.5 ps and skew
+  92.3 ps over the slices and the top; every Gray bus, channel, the
+  slice's utilization and the SLVT shares pass.
 * `make views` wrote GDS, LEF, Liberty at SS, TT and FF (one session a
   corner), netlist, SPEF and the SDCs of both levels.
 
@@ -73,42 +69,43 @@ was found about each in the design review, section Surviving mutants; the
 two that hold a clock gate's enable on were traced by simulation and
 change only power.
 
-Release 1.0 (runs/release_1.rst) was declared on commit 30a594a with both
-levels signed off and flat timing missing by 8.7 ps on `rpt_ready`.
+Release 1.1 (runs/release_2.rst) was declared on commit 64cc851, and
+release 1.0 (runs/release_1.rst) on commit 30a594a, with both levels signed
+off and flat timing missing by 8.7 ps on `rpt_ready`.
 
 ## Targets and results
 
-Figures are from release_2 unless the run column names another.
+Figures are from release_3 unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_2, signoff |
-| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps), hold +9.0 ps (FF), every mode and corner | release_2, signoff |
-| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_2, figures-flat |
-| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_2, signoff and figures-flat |
+| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_3, signoff |
+| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps), hold +9.0 ps (FF), every mode and corner | release_3, signoff |
+| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_3, figures-flat |
+| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_3, signoff and figures-flat |
 | Placed WNS within 5% of the period | >= -49 ps | slice -0.1 ps (slice_place_2); top +0.55 ps after the tree, +0.12 ps after global routing | slice_place_2, top_route_4 |
-| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_2, bench workload |
-| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_2, bench workload |
-| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 49,619 at synthesis, 50,802 placed after routing | release_2 |
-| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds | release_2 |
-| Slice utilization | 58% | 57.1% routed | release_2, figures-area |
-| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_2, figures-area |
-| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_2, figures-area |
-| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_2, signoff goals |
-| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (top flops 499.3 to 591.5 ps, slices' flops 534.4 to 568.0 ps; slice alone 247.3 ps, 25.3 ps) | release_2, figures-clock |
-| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS) (clocks check) | release_2, signoff |
-| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_2, signoff |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.8 ps and 23.5 ps over all eight placements | release_2, figures-clock |
-| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_2, figures-gray |
-| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of release_2 (eco_final and slice_route_5) (Lane realignment record in runs) |
-| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_2, figures-area |
-| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_2, signoff |
-| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_2, signoff |
-| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_2, signoff coverage, and again after it |
-| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | mutant checks of both levels after release_2 with the second packets pass (top control 80% in release_2's whole run) |
-| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_2, scan-shift |
-| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_2, four-state |
-| Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_2, idle-power |
+| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_3, bench workload |
+| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_3, bench workload |
+| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 49,619 at synthesis, 50,802 placed after routing | release_3 |
+| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds | release_3 |
+| Slice utilization | 58% | 57.1% routed | release_3, figures-area |
+| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_3, figures-area |
+| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_3, figures-area |
+| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_3, signoff goals |
+| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (top flops 499.3 to 591.5 ps, slices' flops 534.4 to 568.0 ps; slice alone 247.3 ps, 25.3 ps) | release_3, figures-clock |
+| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS) (clocks check) | release_3, signoff |
+| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_3, signoff |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.8 ps and 23.5 ps over all eight placements | release_3, figures-clock |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_3, figures-gray |
+| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all rounds of 5 seeds, RTL and netlist alike; largest fill 19 of 32 (testbench estimate); no overflow; UNDERFLOWS counts 1 on every lane after the rearm in seeds 1 and 5, a fault of the buffer's count | realign-record on RTL and on the netlists of release_2 (eco_final and slice_route_5, the same files in release_3) (Lane realignment record in runs) |
+| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_3, figures-area |
+| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_3, signoff |
+| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_3, signoff |
+| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_3, signoff coverage |
+| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 16 of 20 (80%; 17 of 20 in the checks after release_2, where sign-off set control mutant 93 aside, which it counts as a survivor here); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | release_3, signoff mutants |
+| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_3, scan-shift |
+| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_3, four-state |
+| Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_3, idle-power |
 
 ## What is closed and what is open
 
@@ -120,8 +117,7 @@ reference model, the RTL of both levels (frozen at b10bbdd, with the
 delay-line write register after it), the self-checking testbench with the
 reset cases of the requirements (runs/reset_tests.rst), constraints for both
 modes, scan insertion and stitching by placement, both levels signed off
-(release_1 from an empty build folder, release_2 with the last timing round
-rebuilt), flat timing of the slices and the top in both modes at SS and FF,
+from an empty build folder (release_3, commit 0c692dd), flat timing of the slices and the top in both modes at SS and FF,
 the designed core_clk H-tree with leaf balancing, the Gray pointer record
 (runs/gray_skew.rst), scan shift of all chains, the hand-off views.
 
