@@ -134,7 +134,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the slice flow to placement, early sign-off of both levels and the floorplan check (984 s in CI on the last landing; 1,044 s in a local `.ci/run` with an empty HOME on commit a7772e7) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the slice flow to placement, early sign-off of both levels and the floorplan check (1,047 s in CI on commit 0309759; 1,044 s in a local `.ci/run` with an empty HOME on commit a7772e7) |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
