@@ -348,8 +348,14 @@ views: lane_slice.views peacock_bae.views
 SIGNOFF_RECORD ?=
 SIGNOFF_JOBS.lane_slice ?= 6
 SIGNOFF_JOBS.peacock_bae ?= 8
+# The top's whole runs (release 1.2 and the ECO) take a lock file, so that
+# under make -j they run one after the other: two of them side by side, with
+# the slice's runs and the project checks, ran out of memory (48 GB) in run
+# release_4.
+signoff_lock.peacock_bae = flock $(BUILD)/signoff/top_run.lock
+signoff_lock.peacock_bae_eco = flock $(BUILD)/signoff/top_run.lock
 signoff_run = mkdir -p $(BUILD)/signoff && \
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS.$(1)) \
+	$(signoff_lock.$(1)) signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS.$(1)) \
 	  $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) | tee $(BUILD)/signoff/$(1).log || true
 .PHONY: signoff signoff-release signoff-lane_slice signoff-peacock_bae signoff-figures signoff-figures-layout signoff-checks
 signoff-lane_slice: lane_slice.finish
