@@ -220,25 +220,33 @@ check-floorplan-fault: lane_slice.place
 	@echo "check_floorplan failed on both planted faults, as it must"
 
 # Continuous integration: the function checks of each level (coverage since
-# RTL freeze) and the flow run
-# side by side (4 threads for each signoff run, NUM_CORES for the flow)
+# RTL freeze), those of the ECO's slice and top, and the flow run, as five
+# parts side by side on 15 threads. The top's mutants take longest, so its
+# function checks get the most threads; the ECO's top runs only its design
+# and bench, and the flow's stages need few threads beside the rest. Each part
+# prints its time from the start of make ci.
 .PHONY: ci ci-function-slice ci-function-top ci-flow
-# The top's mutants take longest, so its function checks get the most
-# threads; the flow's stages need few beside them.
 CI_SLICE_JOBS ?= 3
-CI_TOP_JOBS ?= 6
-CI_ECO_JOBS ?= 3
-CI_FLOW_CORES ?= 3
+CI_TOP_JOBS ?= 5
+CI_ECO_SLICE_JOBS ?= 3
+CI_ECO_TOP_JOBS ?= 2
+CI_FLOW_CORES ?= 2
+ci_start := $(BUILD)/ci_start
+ci_time = @test ! -f $(ci_start) || echo "ci: $@ passed at $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
 ci:
-	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-function-eco ci-flow
+	@mkdir -p $(BUILD); date +%s > $(ci_start)
+	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-function-eco-slice \
+	  ci-function-eco-top ci-flow
 	@cat $(BUILD)/lane_slice/runtimes.txt $(BUILD)/peacock_bae/runtimes.txt
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed, $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
 
 ci-function-slice:
 	signoff run signoff/lane_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_slice -j $(CI_SLICE_JOBS)
+	$(ci_time)
 
 ci-function-top:
 	signoff run signoff/peacock_bae.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_peacock_bae -j $(CI_TOP_JOBS)
+	$(ci_time)
 
 ci-flow:
 	$(MAKE) --no-print-directory lane_slice.place NUM_CORES=$(CI_FLOW_CORES)
@@ -248,6 +256,7 @@ ci-flow:
 	$(MAKE) --no-print-directory peacock_bae.floorplan SLICE_VIEWS_FROM=place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/peacock_bae.toml --early $(top_netlist) --out $(BUILD)/signoff/ci_peacock_bae_early
 	$(call check_floorplan,peacock_bae,$(top_floorplan))
+	$(ci_time)
 
 # Timing ECO round on a level's routed database
 .PHONY: lane_slice.eco

@@ -158,13 +158,17 @@ signoff-eco: signoff-lane_slice_eco signoff-peacock_bae_eco signoff-figures-eco 
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/peacock_bae_eco.log
 	! grep -q "^FAIL" $(BUILD)/signoff/project_checks_$(eco_variant).txt
 
-# Function checks of the ECO for continuous integration
-.PHONY: ci-function-eco
-ci-function-eco: eco-sources
+# Function checks of the ECO for continuous integration, the slice's and the
+# top's as two parts that run side by side
+.PHONY: ci-function-eco-slice ci-function-eco-top
+ci-function-eco-slice: eco-sources
 	signoff run signoff/lane_slice_eco.toml --only lock,design,bench,mutants,coverage \
-	  --out $(BUILD)/signoff/ci_lane_slice_eco -j $(CI_ECO_JOBS)
+	  --out $(BUILD)/signoff/ci_lane_slice_eco -j $(CI_ECO_SLICE_JOBS)
+	$(ci_time)
+ci-function-eco-top: eco-sources
 	signoff run signoff/peacock_bae_eco.toml --only lock,design,bench \
-	  --out $(BUILD)/signoff/ci_peacock_bae_eco -j $(CI_ECO_JOBS)
+	  --out $(BUILD)/signoff/ci_peacock_bae_eco -j $(CI_ECO_TOP_JOBS)
+	$(ci_time)
 
 # Wires of the Gray pointer buses: release 1.2's against the ECO's
 eco_wires := $(BUILD)/wires_$(eco_variant)
