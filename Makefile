@@ -379,12 +379,17 @@ signoff-figures-layout: lane_slice.finish peacock_bae.eco_final
 	$(MAKE) --no-print-directory -j1 -k figures-area figures-clock figures-gray || true
 signoff-figures: signoff-figures-layout signoff-peacock_bae
 	$(MAKE) --no-print-directory figures-flat || true
+# The project checks on the top's flat netlist (scan shift and idle power)
+# each build a Verilator model of 14 to 15 GB: they take a lock file, so that
+# under make -j the two releases' checks build them one at a time (two side by
+# side, beside the top's sign-off run, ran out of memory in run release_5).
+top_sim_lock = $$(case "$$check" in (*peacock_bae*) echo flock $(BUILD)/signoff/top_sim.lock;; esac)
 signoff-checks: lane_slice.finish peacock_bae.eco_final
 	mkdir -p $(BUILD)/signoff
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
 	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae"; do \
 	  log=$(BUILD)/signoff/$$(echo $$check | tr ' =' '__').log; \
-	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
+	  if $(top_sim_lock) $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($$log)"; fi; \
 	done | tee $(BUILD)/signoff/project_checks.txt
 signoff-release: signoff-lane_slice signoff-peacock_bae signoff-figures signoff-checks

@@ -149,7 +149,7 @@ signoff-checks-eco: lane_slice.eco_$(eco) peacock_bae.eco_$(eco)
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
 	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae" realign-record eco-wires eco-proof eco-bench-frozen; do \
 	  log=$(BUILD)/signoff/$(eco_variant)_$$(echo $$check | tr ' =' '__').log; \
-	  if $(MAKE) --no-print-directory $$check $(eco_check_args) > $$log 2>&1; then echo "PASS $$check"; \
+	  if $(top_sim_lock) $(MAKE) --no-print-directory $$check $(eco_check_args) > $$log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($$log)"; fi; \
 	done | tee $(BUILD)/signoff/project_checks_$(eco_variant).txt
 signoff-eco: signoff-lane_slice_eco signoff-peacock_bae_eco signoff-figures-eco signoff-checks-eco
