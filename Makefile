@@ -403,6 +403,13 @@ signoff-release: signoff-lane_slice signoff-peacock_bae signoff-figures signoff-
 # results.
 signoff: signoff-release signoff-eco
 
+# Verilator drops its own -j for the C++ build when it finds a make
+# jobserver in the environment, so that under make -j the build of the
+# top's flat netlist got a single compile job (idle power: 157 of 973
+# files in 45 minutes in run release_5). The project's Verilator builds run
+# outside the jobserver, with their pinned thread counts.
+verilator_alone = env -u MAKEFLAGS -u MFLAGS $(VERILATOR)
+
 # Scan shift and four-state reset simulations
 include scripts/scan_shift/scan_shift.mk
 # Idle against full-load standard-cell power

@@ -71,7 +71,7 @@ define idle_power_build
 	else \
 	  echo "idle_power: building the bench on $(idle_netlists) with Verilator"; \
 	  rm -rf $(idle_work)/build.digest $(idle_work)/obj; \
-	  $(VERILATOR) --binary --trace-saif --trace-underscore -j $(IDLE_POWER_THREADS) \
+	  $(verilator_alone) --binary --trace-saif --trace-underscore -j $(IDLE_POWER_THREADS) \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-initial unique \
 	    --top-module $(idle_bench) -Mdir $(idle_work)/obj \
 	    $(idle_common_files) scripts/idle_power/$(idle_bench).sv $(idle_models) $(idle_netlists) \

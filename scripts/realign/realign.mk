@@ -34,7 +34,7 @@ define realign_build
 	mkdir -p $(1)
 	echo "$(realign_commit)" > $(1)/commit.txt
 	@echo "realign: building the testbench with Verilator in $(1)"
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(REALIGN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	$(verilator_alone) --binary --timing --timescale 1ns/1ps -j $(REALIGN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module peacock_bae_tb -Mdir $(1)/obj \
 	  $(2) $(realign_bench) > $(1)/build.log 2>&1 \

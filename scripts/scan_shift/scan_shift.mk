@@ -44,7 +44,7 @@ define shift_simulate
 set -o pipefail; rm -rf $(3); mkdir -p $(3); \
 tclsh scripts/scan_shift/generate.tcl $(1) $(3) "$(shift_models) $(shift_macro_models.$(1))" "$(2)" && \
 echo "scan_shift: building the bench with Verilator in $(3)" && \
-{ $(VERILATOR) --binary -j $(SHIFT_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+{ $(verilator_alone) --binary -j $(SHIFT_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
     --x-initial unique --top-module scan_shift_tb -Mdir $(3)/obj \
     $(3)/scan_shift_config.sv scripts/scan_shift/scan_shift_tb.sv $(3)/scan_shift_dut.sv \
     $(shift_models) $(shift_macro_models.$(1)) $(2) > $(3)/build.log 2>&1 \
