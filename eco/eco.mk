@@ -227,14 +227,16 @@ views-eco: lane_slice.views-eco peacock_bae.views-eco
 # empty buffer, with a cover that an underflow can be counted at all. The
 # write side is left free, so the buffer's own level assertion, which needs
 # the write side's reset and clock ratio, is left out of the proof's copy.
-# The frozen RTL must fail the proof.
+# The frozen RTL must fail the proof. SymbiYosys reads make's MAKEFLAGS for a
+# jobserver and stops on the quoted variables that make signoff passes (run
+# release_5), so it runs without them.
 eco_proof := $(BUILD)/proof_$(eco_variant)
 define eco_prove
 	rm -rf $(eco_proof)/$(1) && mkdir -p $(eco_proof)/$(1) && \
 	cp rtl/common/sync_cell.sv eco/$(eco)/underflow.sby $(eco_proof)/$(1)/ && \
 	python3 eco/formal_copy.py --rtl $(2) --property eco/$(eco)/underflow_property.sv \
 	  --drop read_behind_write --output $(eco_proof)/$(1)/elastic_buffer.sv && \
-	( cd $(eco_proof)/$(1) && timeout 900 sby -f underflow.sby > sby.log 2>&1 )
+	( cd $(eco_proof)/$(1) && timeout 900 env -u MAKEFLAGS -u MFLAGS sby -f underflow.sby > sby.log 2>&1 )
 endef
 .PHONY: eco-proof eco-proof-fault
 eco-proof: eco-sources
@@ -253,12 +255,15 @@ eco-proof-fault:
 	@echo "eco-proof-fault: the frozen RTL fails the proof, as it must"
 
 # The patched testbench on the frozen RTL: both realign runs must fail, on
-# an underflow count
+# an underflow count. REALIGN_SOURCES is emptied here because make signoff
+# passes the ECO's sources to every check on the command line, which sub-makes
+# inherit (in run release_5 the frozen-RTL run then built the patched RTL and
+# passed, and this check failed, as it must).
 eco_frozen_bench := $(BUILD)/realign_frozen_bench
 .PHONY: eco-bench-frozen
 eco-bench-frozen: eco-sources
 	$(MAKE) --no-print-directory realign-rtl REALIGN_DIR=$(eco_frozen_bench) \
-	  REALIGN_BENCH_SOURCES=$(eco_sources) REALIGN_SEEDS="1 2"
+	  REALIGN_SOURCES= REALIGN_BENCH_SOURCES=$(eco_sources) REALIGN_SEEDS="1 2"
 	for seed in 1 2; do \
 	  log=$(eco_frozen_bench)/rtl/seed_$$seed.log; \
 	  grep -h '^BENCH' $$log || true; \
