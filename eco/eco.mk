@@ -272,3 +272,18 @@ eco-bench-frozen: eco-sources
 	  fi; \
 	done
 	@echo "eco-bench-frozen: the patched testbench fails on the frozen RTL, as it must"
+
+# Close views of the slice where the ECO placed its cells, release 1.2's
+# routed slice and the ECO's: 4 um square around the new NAND2's place
+.PHONY: pictures-eco
+pictures-eco: lane_slice.eco_$(eco)
+	PICTURE_DATABASE=$(final.lane_slice)/6_final.odb PICTURE_DEF=$(BUILD)/lane_slice/picture_route_zoom.def \
+	  openroad -exit -no_init -no_splash scripts/write_def.tcl
+	PICTURE_DATABASE=$(eco_slice_results)/6_final.odb PICTURE_DEF=$(BUILD)/lane_slice/picture_$(eco_variant)_zoom.def \
+	  openroad -exit -no_init -no_splash scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/lane_slice/picture_route_zoom.def \
+	  -rd lefs=$(platform_lefs) -rd out=runs/lane_slice_route_zoom.png -rd width=700 -rd height=700 \
+	  -rd center_on=eco_$(eco)_count -rd center_def=$(BUILD)/lane_slice/picture_$(eco_variant)_zoom.def -rd span=4
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/lane_slice/picture_$(eco_variant)_zoom.def \
+	  -rd lefs=$(platform_lefs) -rd out=runs/lane_slice_$(eco_variant)_zoom.png -rd width=700 -rd height=700 \
+	  -rd center_on=eco_$(eco)_count -rd span=4
