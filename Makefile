@@ -220,14 +220,15 @@ check-floorplan-fault: lane_slice.place
 	@echo "check_floorplan failed on both planted faults, as it must"
 
 # Continuous integration: the function checks of each level (coverage since
-# RTL freeze), those of the ECO's slice and top, and the flow run, as five
+# RTL freeze), those of the ECO's slice and top, and the flow run, as four
 # parts side by side on 15 threads. The top's mutants take longest, so its
-# function checks get the most threads; the ECO's top runs only its design
-# and bench, and the flow's stages need few threads beside the rest. Each part
-# prints its time from the start of make ci.
-.PHONY: ci ci-function-slice ci-function-top ci-flow
+# function checks get the most threads (at 5 threads they were the last part
+# by some 650 s in a local run of 1,865 s); the ECO's top runs only its
+# design and bench (155 s), ahead of the flow's stages on the same two
+# threads. Each part prints its time from the start of make ci.
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-eco-top-flow
 CI_SLICE_JOBS ?= 3
-CI_TOP_JOBS ?= 5
+CI_TOP_JOBS ?= 7
 CI_ECO_SLICE_JOBS ?= 3
 CI_ECO_TOP_JOBS ?= 2
 CI_FLOW_CORES ?= 2
@@ -235,10 +236,14 @@ ci_start := $(BUILD)/ci_start
 ci_time = @test ! -f $(ci_start) || echo "ci: $@ passed at $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
 ci:
 	@mkdir -p $(BUILD); date +%s > $(ci_start)
-	$(MAKE) --no-print-directory -j5 ci-function-slice ci-function-top ci-function-eco-slice \
-	  ci-function-eco-top ci-flow
+	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-function-eco-slice \
+	  ci-eco-top-flow
 	@cat $(BUILD)/lane_slice/runtimes.txt $(BUILD)/peacock_bae/runtimes.txt
 	@echo "ci: 5 passed, 0 failed, $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
+
+ci-eco-top-flow:
+	$(MAKE) --no-print-directory ci-function-eco-top
+	$(MAKE) --no-print-directory ci-flow
 
 ci-function-slice:
 	signoff run signoff/lane_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_slice -j $(CI_SLICE_JOBS)
