@@ -10,9 +10,11 @@ failing case that was shown, its severity, the fix now in the specification
 
 The state is that of the final databases, slice_route_5 for the slice and
 eco_final of run release_2 for the top (built again file for file by
-release_3 and release_4 from an empty build folder), as their run records
+release_3 and release_4 from an empty build folder, and signed off again
+in release_5), as their run records
 give it, unless a row names an earlier run. Release 1.3 changes only the
-count of row 24, by the underflow ECO of run release_4. A row is closed when its test or run passes, and a listed miss
+count of row 24, by the underflow ECO of run release_4, signed off at both
+levels in run release_5. A row is closed when its test or run passes, and a listed miss
 when its figure and cause stand in sign-off's pending list. No row is
 open. Bench runs are named by
 their ``+test`` plusarg. Every one of them runs in the bench check of both
@@ -304,11 +306,10 @@ a row covered by bench runs alone is closed by those runs.
        empty read. A proof of the patched buffer shows that an underflow
        follows only a fetch from an empty buffer. The realignment record of
        the ECO covers seeds 1 to 5 on RTL and on the ECO's netlists.
-     - Closed for the RTL, the testbench and the slice of release 1.3 (run
-       release_4: SIGNOFF PASS of the slice's ECO, the ECO's realignment
-       record with no underflow). The top's whole ECO sign-off run did not
-       finish. Release 1.2 keeps the count as its listed miss
-       (``realign_record``).
+     - Closed in release 1.3 (run release_5: SIGNOFF PASS of the ECO of
+       both levels, flat timing of release 1.3, the ECO's realignment
+       record with no underflow in any seed). Release 1.2 keeps the count
+       as its listed miss (``realign_record``).
 
 Known weaknesses outside the table
 ----------------------------------

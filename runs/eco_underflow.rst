@@ -176,6 +176,127 @@ placement, clock tree, base layers, pins, pin order or outline, and was
 killed by the kernel for memory (11.8 GB in the run's own process, beside
 the release 1.2 top run) before equiv, gatesim, routing, lvs, ir, rtl,
 mutants, drc, levels, goals and record had reported. Release 1.3 is
-therefore not signed off at the top. The next step is a whole run of
-``signoff/peacock_bae_eco.toml`` alone, then flat timing on its outputs
-(``make signoff-figures-eco``).
+therefore not signed off at the top in release_4; run release_5 below
+signed it off.
+
+Sign-off (run release_5)
+------------------------
+
+Run release_5 ran ``make -k -j4 NUM_CORES=8 SIGNOFF_RECORD="peacock_bae_eco"
+signoff views views-eco`` at commit 578f204 on release_4's build folder
+(built from an empty folder in release_4). Every flow and ECO stage was
+found up to date by the digest of its inputs, so the run signed off the same
+databases. The two top runs took one lock file and ran one after the other.
+
+Sign-off's verdicts, as the tool printed them:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane_slice_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peacock_bae: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS peacock_bae_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's ECO wrote its figures to the record (``--record``), so its
+record check had nothing to compare. Its frozen check found the netlist,
+placement, clock tree, base layers, pins, pin order and outline of
+eco_final unchanged, and its goals were met with no cell added, removed,
+moved or resized and no net rerouted. Its control mutants came to 17 of 20
+against release 1.2's 16 of 20 in the same run: mutant 93 (the case match
+of ``ENGINE_BIT`` in the combiner, stuck) is caught on the patched RTL and
+bench and survives on release 1.2's. The cause was not traced.
+
+The project checks inside the same make run did not all pass, and none of
+the misses was in the design:
+
+* Idle power of the ECO's top was killed by the kernel for memory: its
+  Verilator build (14.5 GB) ran beside release 1.2's build of the same size
+  and the top's sign-off run (45.5 GB in use at the peak). The top's
+  netlist checks now take a lock file (commit 4c02e0f).
+* Idle power of release 1.2's top was stopped by hand after 64 minutes:
+  under make's jobserver Verilator drops its own ``-j`` and the C++ build
+  ran one compile at a time (157 of 973 files in 45 minutes). The project's
+  Verilator builds now run outside the jobserver (commit 35266c8).
+* ``eco-proof`` failed before proving anything: SymbiYosys reads make's
+  ``MAKEFLAGS`` for a jobserver and stopped on the quoted variables that
+  make signoff passes to the ECO's checks.
+* ``eco-bench-frozen`` failed as it must on a wrong input: the ECO's checks
+  get the ECO's sources on make's command line, and its frozen-RTL run
+  inherited them, built the patched RTL and passed. Both are fixed in
+  commit cfa7e9d.
+
+After the fixes, each of these ran again by itself: ``eco-proof`` and
+``eco-bench-frozen`` under ``make -j4`` with make signoff's variables on
+the command line (both pass: the proof by k-induction with its cover
+reached at step 6; the frozen RTL fails both realign runs on
+``UNDERFLOWS 1``), and idle power of both tops outside make, with 6 build
+threads. The rest of the project checks passed inside the make run: scan
+shift of both levels, the four-state run and idle power of the slice for
+both releases, and for the ECO its realignment record (seeds 1 to 5, no
+overflow and no underflow; the record file differs from release_4's only
+in the commit it names) and the Gray wire comparison. The layout figures
+of both releases gave release_4's values; figures-area fails on the top's
+utilization, the listed miss. The run also wrote the hand-off views of both
+levels of both releases. The close views of the slice at the ECO's cells
+(``make pictures-eco``, 4 um square around the new NAND2's place: release
+1.2 first, then the ECO) differ only in a few wires near the centre, where
+the two new cells took the place of a decap cell; the full picture of the
+slice does not change visibly.
+
+.. image:: lane_slice_route_zoom.png
+   :width: 45%
+
+.. image:: lane_slice_eco_underflow_zoom.png
+   :width: 45%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (ECO)
+   * - Verdict, slice
+     - SIGNOFF PASS, 28 checks (record compared)
+     - SIGNOFF PASS, 29 checks (frozen, goals and record compared)
+   * - Verdict, top
+     - SIGNOFF PASS, 30 checks (record compared)
+     - SIGNOFF PASS, 30 checks (frozen and goals; figures written to the record)
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 
+     - slice 2, 0, 0, 0; 6 (goals 2, 0, 0, 0; 6); top 0, 0, 0, 0; 0 (goals 0 added, 0 removed, 0 rerouted)
+   * - Setup at SS, hold at FF (slice)
+     - +0.7 ps, +8.4 ps
+     - +0.7 ps, +8.4 ps
+   * - Setup at SS, hold at FF (top)
+     - +16.6 ps, +9.0 ps
+     - +16.6 ps, +9.0 ps
+   * - Flat timing, func, SS and FF
+     - setup +0.7 / +196.0 ps, hold +15.0 / +8.4 ps
+     - the same
+   * - Flat timing, shift, SS and FF
+     - setup +402.2 / +604.4 ps, hold +28.1 / +9.1 ps
+     - the same
+   * - DRC (deck), slice and top
+     - 0, 0
+     - 0, 0
+   * - Static IR drop, slice and top
+     - 0.38%, 1.33%
+     - 0.38%, 1.33%
+   * - Power on the workload (TT), slice and top
+     - 15.688 mW, 170.44 mW
+     - 15.689 mW, 170.45 mW
+   * - Idle power of the top (standard cells, TT)
+     - 21.047 of 149.641 mW, 14.1% (run again alone)
+     - 21.053 of 149.647 mW, 14.1% (run again alone)
+   * - Idle power of the slice
+     - 1.969 of 16.571 mW, 11.9%
+     - 1.970 of 16.572 mW, 11.9%
+   * - Gray buses, worst delay and skew at SS
+     - write 112.2 ps (30.1 ps), read 118.8 ps (34.1 ps); 36 pass
+     - the same; 36 pass
+   * - core_clk insertion and skew, slices and top
+     - 591.5 ps, 92.3 ps
+     - 591.5 ps, 92.3 ps
+   * - UNDERFLOWS in the realign runs
+     - 1 on every lane in seeds 1 and 5
+     - 0 in every round of seeds 1 to 5 on RTL and netlists; exactly 1 for the stalled lane of the new case

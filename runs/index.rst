@@ -386,3 +386,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 7,093.4 / 7,093.6 (slice), 6,398 (top)
+   * - release_5 (in eco_underflow)
+     - both
+     - make signoff on release_4's build folder (every stage up to date by digest): SIGNOFF PASS lane_slice (28 checks), lane_slice_eco (29), peacock_bae (30) and peacock_bae_eco (30, figures written to the record); flat timing of both releases passes; four project checks failed in the make run for build reasons and passed alone after the fixes
+     - slice +0.7, top +16.6 (SS, both releases)
+     - 0
+     - slice +8.4, top +9.0 (FF, both releases)
+     - 0
+     - 0
+     - 7,093.4 / 7,093.6 (slice), 6,398 (top)

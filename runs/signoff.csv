@@ -44,3 +44,18 @@ peacock_bae,setup_slack_ns,0.016592
 peacock_bae,synth_cells,34272
 peacock_bae,timed_endpoints,25911
 peacock_bae,wire_length_um,626488
+peacock_bae_eco,bench_beam_set_cycles,256
+peacock_bae_eco,bench_lane_sample_cycles,8
+peacock_bae_eco,cell_area_um2,6398.33
+peacock_bae_eco,core_area_um2,190532
+peacock_bae_eco,die_area_um2,191740
+peacock_bae_eco,excepted_endpoints,268
+peacock_bae_eco,exceptions,19
+peacock_bae_eco,hold_slack_ns,0.00899
+peacock_bae_eco,max_delays_ns,2.12
+peacock_bae_eco,period_ns,0.976562
+peacock_bae_eco,power_mw,170.446
+peacock_bae_eco,setup_slack_ns,0.016592
+peacock_bae_eco,synth_cells,34272
+peacock_bae_eco,timed_endpoints,25911
+peacock_bae_eco,wire_length_um,626488

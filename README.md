@@ -14,54 +14,65 @@ eleven SRAMs.
 
 ![Routed top](runs/peacock_bae_route.png)
 
-## Release 1.3 (built, not yet signed off at the top)
+## Release 1.3
 
-Release 1.3 is release 1.2 with the underflow ECO. Release 1.2 counted a
-false underflow in every slice when the first release after a rearm came
-one cycle after a read. The ECO changes the count on release 1.2's routed
-slice by two gates and six nets, and the top takes the new slice without a
-change of its own (runs/eco_underflow.rst). Release 1.2 stays as built: its
-RTL, testbench and scripts are unchanged, and make still builds and signs
-it off. Release 1.2 remains the declared release, because the top's ECO
-sign-off run of release_4 did not finish.
+Release 1.3 is release 1.2 with the underflow ECO, declared on the commit
+that records run release_5. Release 1.2 counted a false underflow in every
+slice when the first release after a rearm came one cycle after a read. The
+ECO changes the count on release 1.2's routed slice by two gates and six
+nets, and the top takes the new slice without a change of its own
+(runs/eco_underflow.rst). Release 1.2 stays as built: its RTL, testbench
+and scripts are unchanged, and make still builds and signs it off.
 
-Run release_4 built everything from an empty build folder. `make
-NUM_CORES=6 lane_slice.abstract` (commit 798100c) and `make NUM_CORES=8
-peacock_bae.eco_final` (the tree of commit 309413c) built release 1.2, the
-ECO stages were built at commit b92783c, and `make -k -j4 NUM_CORES=8
-SIGNOFF_RECORD="lane_slice_eco peacock_bae_eco" signoff views views-eco` at
-that commit found every stage up to date and ran the sign-off runs, the
-figures and the project checks. The stage inputs of release 1.2 are those of
-release 1.2, so its databases are the same files as release_3's.
+Run release_4 built everything from an empty build folder: release 1.2 at
+commits 798100c (slice) and 309413c (top), the ECO stages at commit
+b92783c. Run release_5 ran `make -k -j4 NUM_CORES=8
+SIGNOFF_RECORD="peacock_bae_eco" signoff views views-eco` at commit 578f204
+on that build folder; every flow and ECO stage was up to date by the digest
+of its inputs, and the run signed off all four configurations:
 
-* `lane_slice_eco`: SIGNOFF PASS in 28 checks (lock included, written to
-  the record), its [frozen] table and goals included: 2 cells added, none
-  removed, moved or resized, 6 nets rerouted (the goals were 2, 0, 0, 0 and
-  6). Setup +0.7 ps at SS and hold +8.4 ps at FF, as in release 1.2.
-* `peacock_bae_eco`: not signed off. Its first whole run stopped on its
-  [frozen] start, which was a byte copy of the final database (fixed in
-  commit 624f0db). The second whole run passed 22 checks (frozen, slack,
-  electrical, clocks, bench, coverage, power and grid among them) and was
-  then killed by the kernel for memory, beside the release 1.2 top run.
-  equiv, gatesim, routing, lvs, ir, rtl, mutants, drc, levels, goals and
-  record were not run on it. Flat timing of release 1.3 needs that run's
-  outputs and was not run either.
+* `lane_slice_eco`: SIGNOFF PASS in 29 checks (lock, frozen, goals and the
+  record compared): 2 cells added, none removed, moved or resized, 6 nets
+  rerouted (the goals were 2, 0, 0, 0 and 6). Setup +0.7 ps at SS and
+  hold +8.4 ps at FF, as in release 1.2.
+* `peacock_bae_eco`: SIGNOFF PASS in 30 checks (figures written to the
+  record): frozen netlist, placement, clock tree, base layers, pins, pin
+  order and outline against eco_final, and no cell added, removed, moved or
+  resized and no net rerouted. Setup +16.6 ps at SS, hold +9.0 ps at FF,
+  DRC 0, IR drop 1.33%, 170.45 mW.
 * `lane_slice` and `peacock_bae` (release 1.2): SIGNOFF PASS in 28 and 30
-  checks, each compared with the record, with release_3's figures (top
-  setup +16.6 ps at SS, hold +9.0 ps at FF, IR drop 1.33%, 170.44 mW).
-* Project checks on the ECO that passed: scan shift of both levels, the
-  four-state run on the patched RTL, idle power of the slice (11.9%), the
-  Gray wire comparison (`make eco-wires`), the proof (`make eco-proof`),
-  the patched testbench failing on the frozen RTL (`make
-  eco-bench-frozen`), clock insertion and skew (591.5 and 92.3 ps), the
-  Gray buses in all eight placements and the realignment record of the
-  ECO (runs/realign_underflow.rst: no overflow and no underflow in any of
-  seeds 1 to 5, on RTL and on the ECO's netlists). Idle power of the top
-  was still running when the session ended.
-* Project checks on release 1.2 in release_4: scan shift of both levels,
-  the four-state run and idle power of the slice pass, and the layout
-  figures equal release_3's. Flat timing and idle power of the top were
-  still running.
+  checks, each compared with the record, with release_3's figures.
+
+The same run wrote the hand-off views of both levels of both releases
+(`make views views-eco`).
+
+The make run's own project checks did not all pass, for reasons in the
+build and not in the design: the ECO's idle power of the top was killed for
+memory beside release 1.2's, release 1.2's idle power of the top was
+stopped by hand (one compile job under make's jobserver), `eco-proof`
+stopped on make's variables and `eco-bench-frozen` built the patched RTL
+through an inherited variable (and so failed, as it must). The Makefile now
+serializes the top's netlist checks, runs Verilator and SymbiYosys outside
+the jobserver and gives the frozen bench its own sources; those four checks
+then ran again by themselves and passed (runs/eco_underflow.rst, Sign-off
+(run release_5)). Every other project check passed inside the make run;
+the layout figures fail only on the top's listed utilization.
+A whole `make signoff` after these fixes was not run.
+
+* Project checks of release 1.3: flat timing in both modes at SS and FF
+  (func setup +0.7 ps at SS, hold +8.4 ps at FF; shift setup +402.2 ps
+  and hold +9.1 ps at worst; the same as release 1.2), scan shift of both
+  levels, the four-state run on the patched RTL, idle power of the slice (11.9%) and of the top (21.053 of
+  149.647 mW, 14.1%), clock insertion and skew (591.5 and 92.3 ps), the
+  Gray buses in all eight placements (unchanged wires, `make eco-wires`),
+  the proof (`make eco-proof`), the patched testbench failing on the
+  frozen RTL (`make eco-bench-frozen`) and the realignment record
+  (runs/realign_underflow.rst: no overflow and no underflow in any of seeds
+  1 to 5, on RTL and on the ECO's netlists).
+* Project checks of release 1.2 in release_5: flat timing (as in
+  release_3), scan shift of both levels, the four-state run, idle power of
+  the slice and of the top (21.047 of 149.641 mW, 14.1%, as in
+  release_3; run again alone).
 
 ### Release 1.2 as built
 
@@ -114,38 +125,40 @@ off and flat timing missing by 8.7 ps on `rpt_ready`.
 
 ## Targets and results
 
-Figures are from run release_4, release 1.3, unless the run column names
-another. Release 1.2's figures in that run equal release_3's.
+Figures are from release 1.3 in run release_5 (its sign-off runs and the
+project checks of that run, some run again alone as its record says), unless
+the run column names another. Release 1.2's figures in release_5 equal
+release_3's, except where the row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_4, signoff of lane_slice_eco |
-| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps), hold +9.0 ps (FF), every mode and corner | release_3, signoff |
-| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_3, figures-flat |
-| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_3, signoff and figures-flat |
+| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_5, signoff of lane_slice_eco |
+| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps in release_3), hold +9.0 ps (FF), every mode and corner | release_5, signoff of peacock_bae_eco |
+| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps in release_3, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_5, figures-flat on the ECO (release 1.2 the same) |
+| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_3, signoff; release_5, figures-flat |
 | Placed WNS within 5% of the period | >= -49 ps | slice -0.1 ps (slice_place_2); top +0.55 ps after the tree, +0.12 ps after global routing | slice_place_2, top_route_4 |
-| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_4, bench workload |
-| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_4, bench workload |
-| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 50,117 at synthesis of the patched RTL (49,619 in release 1.2), 50,804 placed after routing (50,802) | release_4 |
-| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds | release_3 |
-| Slice utilization | 58% | 57.1% routed | release_4, figures-area |
-| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_4, figures-area |
-| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_4, figures-area |
+| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_5, bench workload |
+| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_5, bench workload |
+| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 50,117 at synthesis of the patched RTL (49,619 in release 1.2), 50,804 placed after routing (50,802) | release_4 and release_5 |
+| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds (the same in release 1.3) | release_5, signoff of peacock_bae_eco |
+| Slice utilization | 58% | 57.1% routed | release_5, figures-area |
+| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_5, figures-area |
+| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_5, figures-area |
 | Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_3, signoff goals |
-| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (slice alone 247.3 ps, 25.3 ps) | release_4, figures-clock |
-| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS) (clocks check) | release_3, signoff |
-| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_3, signoff |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.8 ps and 23.5 ps over all eight placements | release_4, figures-clock |
-| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_3, figures-gray |
-| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | release 1.3: every lane on one sample in all rounds of 5 seeds, RTL and netlist alike, no overflow and no underflow, largest fill 19 of 32 (testbench estimate); release 1.2 counts UNDERFLOWS 1 on every lane after the rearm in seeds 1 and 5 | release_4, realignment record of the ECO (runs/realign_underflow.rst); release 1.2: runs/realign.rst |
-| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_4, figures-area |
-| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.25% (VDD), 1.33% (VSS) with each SRAM at its 2 or 4 mW floor | release_3, signoff |
-| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.4 mW with the SRAM floor | release_3, signoff |
-| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_3, signoff coverage |
-| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 16 of 20 (80%; 17 of 20 in the checks after release_2, where sign-off set control mutant 93 aside, which it counts as a survivor here); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | release_3, signoff mutants |
-| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_3, scan-shift |
-| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_3, four-state |
-| Idle power (standard cells, TT) | <= 15% of full load | slice 1.969 of 16.571 mW, 11.9%; top with its slices 21.047 of 149.641 mW, 14.1% | release_3, idle-power |
+| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (slice alone 247.3 ps, 25.3 ps) | release_5, figures-clock |
+| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS in release_3) (clocks check) | release_5, signoff of peacock_bae_eco |
+| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_5, signoff of peacock_bae_eco |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.5 ps and 23.5 ps in each of the eight placements | release_5, figures-clock |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_5, figures-gray |
+| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | release 1.3: every lane on one sample in all rounds of 5 seeds, RTL and netlist alike, no overflow and no underflow, largest fill 19 of 32 (testbench estimate); release 1.2 counts UNDERFLOWS 1 on every lane after the rearm in seeds 1 and 5 | release_5, realignment record of the ECO (runs/realign_underflow.rst); release 1.2: runs/realign.rst |
+| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_5, figures-area |
+| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.33% (worst rail; 1.25% VDD in release_3) with each SRAM at its 2 or 4 mW floor | release_5, signoff of both ECO configurations |
+| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.45 mW with the SRAM floor (170.44 in release 1.2) | release_5, signoff of both ECO configurations |
+| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_5, signoff coverage of both ECO configurations |
+| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%: control mutant 93 is caught on the patched RTL and bench, and survives in release 1.2's run, 16 of 20; not traced further); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | release_5, signoff mutants of both ECO configurations |
+| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_5, scan-shift on the ECO's databases |
+| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_5, four-state on the patched RTL |
+| Idle power (standard cells, TT) | <= 15% of full load | slice 1.970 of 16.572 mW, 11.9%; top with its slices 21.053 of 149.647 mW, 14.1% (release 1.2: 1.969 of 16.571 mW and 21.047 of 149.641 mW) | release_5, idle-power (the top's run again alone) |
 
 ## What is closed and what is open
 
@@ -161,13 +174,14 @@ from an empty build folder (release_3, commit 0c692dd), flat timing of the slice
 the designed core_clk H-tree with leaf balancing, the Gray pointer record
 (runs/gray_skew.rst), scan shift of all chains, the hand-off views. For
 release 1.3: the interface's underflow rule, the RTL and testbench patches,
-the proof, the slice ECO (SIGNOFF PASS in release_4) and the ECO's
-realignment record.
+the proof, the ECO of both levels (SIGNOFF PASS of all four configurations
+in release_5), flat timing of release 1.3 and the ECO's realignment
+record.
 
-Open (signoff/pending): the top's utilization (both releases), release
-1.2's realignment underflow count, and release 1.3's top sign-off
-(``eco_top_signoff``: the whole run was killed for memory); the weaknesses
-above.
+Open (signoff/pending): the top's utilization (both releases) and release
+1.2's realignment underflow count; the weaknesses above. Not run: a whole
+`make signoff` after the build fixes of run release_5 (its sign-off runs
+passed; four project checks ran again by themselves after the fixes).
 
 ## Using it
 
@@ -178,7 +192,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels and on the ECO's slice, lock, design and bench of the ECO's top, the slice flow to placement, early sign-off of both levels and the floorplan check (1,047 s in CI on commit 0309759 before the ECO joined it; not timed since) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels and on the ECO's slice, lock, design and bench of the ECO's top, the slice flow to placement, early sign-off of both levels and the floorplan check (1,615 s in a local run of `.ci/run` from an empty build folder at commit 45077d0, the top's mutants the last part; CI took 1,805 s at commit ee08da9 with the ECO's checks in one part) |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
