@@ -192,8 +192,7 @@ help:
 	@echo "make abstract      slice views for the top, from SLICE_VIEWS_FROM=$(SLICE_VIEWS_FROM)"
 	@echo "make check-floorplan"
 	@echo "make realign-record  realign runs of several seeds on RTL and netlists, and runs/realign.rst"
-	@echo "make eco           the underflow ECO of both levels on release 1.2's databases"
-	@echo "make signoff       release 1.2 and the ECO, each signed off with the project's checks"
+	@echo "make signoff       both levels signed off, with the project's checks and figures"
 
 # Continuous integration: sources and bench, the slice through placement,
 # early sign-off on both levels, and the floorplan check
@@ -220,30 +219,20 @@ check-floorplan-fault: lane_slice.place
 	@echo "check_floorplan failed on both planted faults, as it must"
 
 # Continuous integration: the function checks of each level (coverage since
-# RTL freeze), those of the ECO's slice and top, and the flow run, as four
-# parts side by side on 15 threads. The top's mutants take longest, so its
-# function checks get the most threads (at 5 threads they were the last part
-# by some 650 s in a local run of 1,865 s); the ECO's top runs only its
-# design and bench (155 s), ahead of the flow's stages on the same two
+# RTL freeze) and the flow run, as three parts side by side on 15 threads.
+# The top's mutants take longest, so its function checks get the most
 # threads. Each part prints its time from the start of make ci.
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-eco-top-flow
-CI_SLICE_JOBS ?= 3
-CI_TOP_JOBS ?= 7
-CI_ECO_SLICE_JOBS ?= 3
-CI_ECO_TOP_JOBS ?= 2
+.PHONY: ci ci-function-slice ci-function-top ci-flow
+CI_SLICE_JOBS ?= 4
+CI_TOP_JOBS ?= 8
 CI_FLOW_CORES ?= 2
 ci_start := $(BUILD)/ci_start
 ci_time = @test ! -f $(ci_start) || echo "ci: $@ passed at $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
 ci:
 	@mkdir -p $(BUILD); date +%s > $(ci_start)
-	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-function-eco-slice \
-	  ci-eco-top-flow
+	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow
 	@cat $(BUILD)/lane_slice/runtimes.txt $(BUILD)/peacock_bae/runtimes.txt
-	@echo "ci: 5 passed, 0 failed, $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
-
-ci-eco-top-flow:
-	$(MAKE) --no-print-directory ci-function-eco-top
-	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: 3 passed, 0 failed, $$(( $$(date +%s) - $$(cat $(ci_start)) )) s"
 
 ci-function-slice:
 	signoff run signoff/lane_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lane_slice -j $(CI_SLICE_JOBS)
@@ -362,16 +351,10 @@ views: lane_slice.views peacock_bae.views
 SIGNOFF_RECORD ?=
 SIGNOFF_JOBS.lane_slice ?= 6
 SIGNOFF_JOBS.peacock_bae ?= 8
-# The top's whole runs (release 1.2 and the ECO) take a lock file, so that
-# under make -j they run one after the other: two of them side by side, with
-# the slice's runs and the project checks, ran out of memory (48 GB) in run
-# release_4.
-signoff_lock.peacock_bae = flock $(BUILD)/signoff/top_run.lock
-signoff_lock.peacock_bae_eco = flock $(BUILD)/signoff/top_run.lock
 signoff_run = mkdir -p $(BUILD)/signoff && \
-	$(signoff_lock.$(1)) signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS.$(1)) \
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS.$(1)) \
 	  $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) | tee $(BUILD)/signoff/$(1).log || true
-.PHONY: signoff signoff-release signoff-lane_slice signoff-peacock_bae signoff-figures signoff-figures-layout signoff-checks
+.PHONY: signoff signoff-lane_slice signoff-peacock_bae signoff-figures signoff-figures-layout signoff-checks
 signoff-lane_slice: lane_slice.finish
 	$(call signoff_run,lane_slice)
 signoff-peacock_bae: signoff-lane_slice peacock_bae.eco_final
@@ -379,34 +362,55 @@ signoff-peacock_bae: signoff-lane_slice peacock_bae.eco_final
 # The layout figures run one at a time, because the clock and Gray figures
 # extract each level into the same scratch SPEF (under make -j the top's
 # clock figures once read a SPEF that the Gray figures were writing). Flat
-# timing reads what both sign-off runs write.
+# timing reads what both sign-off runs write. Each target's output and exit
+# status go to a log of its own, which the figures gate reads.
+figures_logged = mkdir -p $(FIGURES_OUT) && \
+	if $(MAKE) --no-print-directory $(1) > $(FIGURES_OUT)/make_$(1).log 2>&1; then \
+	  echo "exit 0" >> $(FIGURES_OUT)/make_$(1).log; \
+	else echo "exit $$?" >> $(FIGURES_OUT)/make_$(1).log; fi; \
+	grep -h '^PASS\|^FAIL\|^figures' $(FIGURES_OUT)/make_$(1).log || true
+figure_targets := figures-area figures-clock figures-gray figures-flat
 signoff-figures-layout: lane_slice.finish peacock_bae.eco_final
-	$(MAKE) --no-print-directory -j1 -k figures-area figures-clock figures-gray || true
+	$(call figures_logged,figures-area)
+	$(call figures_logged,figures-clock)
+	$(call figures_logged,figures-gray)
 signoff-figures: signoff-figures-layout signoff-peacock_bae
-	$(MAKE) --no-print-directory figures-flat || true
-# The project checks on the top's flat netlist (scan shift and idle power)
-# each build a Verilator model of 14 to 15 GB: they take a lock file, so that
-# under make -j the two releases' checks build them one at a time (two side by
-# side, beside the top's sign-off run, ran out of memory in run release_5).
-top_sim_lock = $$(case "$$check" in (*peacock_bae*) echo flock $(BUILD)/signoff/top_sim.lock;; esac)
+	$(call figures_logged,figures-flat)
+# Scan shift and idle power on the top's flat netlist each build a Verilator
+# model of 14 to 15 GB, so the checks run one after the other.
 signoff-checks: lane_slice.finish peacock_bae.eco_final
 	mkdir -p $(BUILD)/signoff
 	for check in "scan-shift LEVEL=lane_slice" "scan-shift LEVEL=peacock_bae" four-state \
-	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae"; do \
+	    "idle-power LEVEL=lane_slice" "idle-power LEVEL=peacock_bae" realign-record; do \
 	  log=$(BUILD)/signoff/$$(echo $$check | tr ' =' '__').log; \
-	  if $(top_sim_lock) $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check ($$log)"; fi; \
 	done | tee $(BUILD)/signoff/project_checks.txt
-signoff-release: signoff-lane_slice signoff-peacock_bae signoff-figures signoff-checks
+signoff: signoff-lane_slice signoff-peacock_bae signoff-figures signoff-checks
 	tail -n1 $(BUILD)/signoff/lane_slice.log $(BUILD)/signoff/peacock_bae.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/lane_slice.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/peacock_bae.log
 	! grep -q "^FAIL" $(BUILD)/signoff/project_checks.txt
+	python3 scripts/figures/gate.py --pending signoff/pending $(foreach target,$(figure_targets),$(FIGURES_OUT)/make_$(target).log)
 
-# Release 1.2 as built, then the underflow ECO on it (release 1.3). Both
-# halves run under make -k, so that a failure of one leaves the other's
-# results.
-signoff: signoff-release signoff-eco
+# The figures gate must fail on a figure that misses a limit, on a log whose
+# target did not finish and on a figure that could not be measured, and pass
+# a listed miss
+gate_fault := $(BUILD)/figures_gate_fault
+.PHONY: figures-gate-fault
+figures-gate-fault:
+	rm -rf $(gate_fault) && mkdir -p $(gate_fault)
+	printf 'PASS slice utilization 60.1%%\nFAIL top strip utilization 21.7%% (target 53%%)\nexit 1\n' > $(gate_fault)/listed.log
+	printf 'PASS core_clk insertion 591.5 ps\nFAIL core_clk skew 120.0 ps (limit 100 ps)\nfigures-clock: FAILED (1 of 2 figures)\nexit 1\n' > $(gate_fault)/skew.log
+	printf 'PASS func setup SS +0.7 ps\n' > $(gate_fault)/unfinished.log
+	printf 'FAIL cannot run: no SPEF\nfigures-gray: FAILED (could not run)\nexit 1\n' > $(gate_fault)/no_spef.log
+	python3 scripts/figures/gate.py --pending signoff/pending $(gate_fault)/listed.log
+	for case in skew unfinished no_spef; do \
+	  if python3 scripts/figures/gate.py --pending signoff/pending $(gate_fault)/listed.log $(gate_fault)/$$case.log; then \
+	    echo "the figures gate passed $$case.log"; exit 1; \
+	  fi; \
+	done
+	@echo "the figures gate failed on the missed skew, the unfinished log and the unmeasured figure, as it must"
 
 # Verilator drops its own -j for the C++ build when it finds a make
 # jobserver in the environment, so that under make -j the build of the
@@ -425,9 +429,6 @@ include scripts/figures/figures.mk
 
 # Lane realignment record on RTL and netlists
 include scripts/realign/realign.mk
-
-# Functional ECOs on the frozen release
-include eco/eco.mk
 
 # Routing of the top's clock-tree database with the last global overflows
 # left to detailed routing, outside the staged flow
