@@ -50,7 +50,8 @@ below are derived in the plan.
        of every elastic buffer, the core side of every ring node and the
        register file. While it is low every ring write and read request is
        refused. Lanes keep their link state, and their buffers restart
-       empty.
+       empty. Each lane that is up counts one change in ``LINK_CHANGES``
+       and sends link up and then aligned.
    * - ``rx_rst_n`` / ``rx_rstN_n``
      - 60 ns
      - that lane's receiver (back to code-group search) and both sides of
@@ -378,7 +379,8 @@ multiframe at the release phase.
 * A write into a full buffer is dropped and counted as an overflow. A read
   slot of an aligned lane (every 8 cycles from the release) that finds the
   buffer empty is counted as an underflow. The lane is then unaligned, so
-  it counts once.
+  it counts once. ``rx_clkN`` must run without a break while its link is in
+  ``DATA``. After an underflow, restart the link.
 * The head is fetched in the cycle after the read pointer moves. A release
   that comes in the cycle after a read of an aligned lane therefore finds no
   fetched head. The lane reads nothing at that release and becomes unaligned
@@ -558,9 +560,9 @@ at sample ``n`` is ``v[n] = sat8(rnd(d[n] + d[n-1] + d[n-2] + d[n-3], 13))``.
 The previous channel sample, the last three discriminator values and the
 soft-value histories are 0 when the window opens.
 
-There are ``CORR_PHASES`` correlators per channel. Phase ``p`` takes the
-soft values of samples ``n`` with ``n % 4 == p`` (with two phases p = 0 and 2,
-with three p = 0, 1 and 2). The sample index ``n`` is the delay-line address of
+There are ``CORR_PHASES`` correlators per channel, and ``CORR_PHASES`` is 2
+(phases 0 and 2). Phase ``p`` takes the soft values of samples ``n`` with
+``n % 4 == p``. The sample index ``n`` is the delay-line address of
 the channel sample. Each keeps the last 40 soft values: 8 preamble symbols and 32
 access-address symbols (0x8E89BED6, least significant bit first). With
 ``a[k] = +1`` for a 1 bit and -1 for a 0 bit:
@@ -583,9 +585,9 @@ Combiner
 ~~~~~~~~
 
 The combiner demodulates one packet per channel at a time, using one
-datapath for all three channels. The first record of a channel, with
-``sample_index`` t0, opens a collection that joins every record of that channel
-whose ``sample_index`` lies in t0 to t0 + 7. When it ends, the two beams with
+datapath for all three channels. The first record of a channel opens a collection
+that joins every record of that channel that arrives before the multiframe
+count reaches its start plus 8. When it ends, the two beams with
 the largest ``aa_metric`` are taken (the lower beam on a tie). With only one
 beam, that beam is used alone (``D[n] = d_a[n]``), and the record's second beam
 and metric equal the first.
@@ -627,8 +629,8 @@ refresh comes at phase 16, so neither reads an address before its word is
 written.
 
 The IQ logger stores 1,024 consecutive element samples of every lane, as
-``sat8(rnd(X12, 4))`` pairs, four to a 64-bit word with the oldest in bits
-[15:0].
+``{I8, Q8}`` pairs (I in the upper byte), four to a 64-bit word with the
+oldest in bits [15:0].
 
 Register ring
 -------------
@@ -690,7 +692,7 @@ ring side and can follow its request after 8 cycles. Frames sent while the
 master's ring reset is low are lost.
 
 A write to a read-only register is taken and has no effect. An address
-without a register reads 0.
+without a register reads 0. A write-only register reads 0.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -746,7 +748,8 @@ Top registers (hop 0)
      - ``LOG_STATUS``
      - R
      - 0
-     - bit 0 capturing, bit 1 reading out, bits [15:8] triggers ignored
+     - bit 0 capturing (from the trigger, the ``LOG_DELAY`` wait included),
+       bit 1 reading out, bits [15:8] triggers ignored
    * - 0x08
      - ``SNAPSHOT``
      - W
@@ -776,7 +779,7 @@ Top registers (hop 0)
    * - 0x11
      - ``DL_DATA``
      - R
-     - 0
+     - undefined
      - ``{I8, Q8}`` of the selected beam, read from the delay line when the
        read request is taken
    * - 0x12
@@ -966,7 +969,8 @@ Collisions and order
      - dropped and counted
    * - packets on different channels at once
      - each is demodulated; reports leave in the order the packets end
-   * - a capture trigger while capturing or reading out
+   * - a capture trigger while capturing (the ``LOG_DELAY`` wait included)
+       or reading out
      - ignored and counted in ``LOG_STATUS``; the log in progress is kept
        whole
    * - ring trigger and detection trigger in one cycle
@@ -1041,12 +1045,13 @@ Combiner and logger
 ~~~~~~~~~~~~~~~~~~~
 
 * Record words of one slice must arrive in order 0, 1, 2. A word out of order
-  restarts the record. A collection ends when the multiframe count reaches its
-  start plus 8, and the report's cycle field is taken then.
+  restarts the record. The report's cycle field is taken when the collection
+  ends.
 * Besides the cases in Collisions and order, a record with channel value 3 and
   a second record from one beam within one collection are dropped and counted.
 * A ring trigger starts a capture at the next element slot, a detection
   trigger after ``LOG_DELAY`` element slots. Log identifiers start at 0 and
   step after each read-out. The ignored-trigger count saturates at 255.
 * A detection trigger is given for the first channel whose collection opens.
-  Packets on other channels that open in the same cycle get no capture.
+  Packets on other channels that open in the same cycle get no capture and
+  no count. A channel that opens in a later cycle gives its own trigger.
