@@ -567,12 +567,18 @@ access-address symbols (0x8E89BED6, least significant bit first). With
 
 * ``aa_metric = sum of a[k] * v`` over the 32 access-address symbols
 * ``aa_energy = sum of |v|`` over the same symbols
+* ``recent_energy = sum of |v|`` over the last 8 access-address symbols
 * ``pre_metric = sum of a'[k] * v`` over the 8 preamble symbols, with the
   preamble 01010101 in air order (its last symbol is the complement of the
   first access-address bit)
 
-A correlator detects when ``32 * aa_metric >= AA_THRESH * aa_energy`` and
-``pre_metric >= PRE_THRESH`` and ``aa_metric > 0``. Of the phases that
+A correlator detects when ``32 * aa_metric >= AA_THRESH * aa_energy``,
+``8 * recent_energy >= aa_energy``, ``pre_metric >= PRE_THRESH`` and
+``aa_metric > 0``. The symbols of a packet have soft values of about equal
+size, so at a detection ``recent_energy`` is about a quarter of
+``aa_energy``. After the end of a packet the soft values round to 0, and the
+second test fails while the newest 8 symbols lie after the packet's end,
+however well the older symbols match. Of the phases that
 detect on one channel within four samples, the record is sent for the one
 with the largest ``aa_metric`` (the lowest phase on a tie). The first detection
 at sample ``n`` opens this choice over samples ``n`` to ``n + 3``, the record

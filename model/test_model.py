@@ -15,6 +15,9 @@ from peacock.chain import receive
 ADDRESS = 0xC5A1B2C3D4E5
 ADV_DATA = [0x02, 0x01, 0x06]
 
+# Noise draw in which a window after the end of a packet on every channel passes every test but the recent energy
+BACK_TO_BACK_SEED = 6
+
 
 def polynomial_remainder(dividend, divisor):
     # Divide polynomials over GF(2) held as integers (bit j is x^j)
@@ -117,6 +120,47 @@ def test_single_packet():
         packet = result["packets"][0]
         assert packet["crc_ok"] and packet["beam"] == 6 and packet["channel"] == 39
         assert packet["octets"][:len(pdu)] == pdu
+
+
+def back_to_back(seed):
+    """Return element samples with two packets on each advertising channel, 150 us apart.
+
+    Each packet has a 2-octet payload and an element amplitude of 1000. The
+    second starts 150 us after the last CRC symbol of the first and comes from
+    another beam. Every element has its own noise of 3 to 8 LSB rms.
+    """
+    generator = np.random.default_rng(seed)
+    lines = np.arange(420 * 128)
+    signal = np.zeros((len(lines), 8), dtype=complex)
+    sent = []
+    for channel, beams, first_us in ((37, (0, 3), 10), (38, (2, 6), 30), (39, (4, 1), 50)):
+        start = 128 * first_us
+        for beam in beams:
+            pdu = [0x42, 2] + [int(octet) for octet in generator.integers(0, 256, 2)]
+            bits = ble.air_bits(pdu, channel)
+            envelope, lead = ble.gfsk_burst(bits)
+            span = slice(start - lead, start - lead + len(envelope))
+            carrier = np.exp(2j * np.pi * cases.offset_mhz(channel) * lines[span] / 128.0)
+            carrier *= np.exp(1j * generator.uniform(0.0, 2.0 * np.pi))
+            signal[span] += (1000.0 * envelope * carrier)[:, None] * cases.steering(beam)[None, :]
+            sent.append((channel, beam, pdu))
+            start += 128 * (len(bits) + 150)
+    sigma = generator.uniform(3.0, 8.0, 8)
+    noise = generator.normal(0.0, 1.0, signal.shape + (2,)) * sigma[None, :, None]
+    element_i, element_q = cases.quantize(signal + noise[..., 0] + 1j * noise[..., 1])
+    return element_i, element_q, sent
+
+
+def test_silence_after_packet():
+    # Check the packets' tails open no collection and every packet is reported once
+    element_i, element_q, sent = back_to_back(BACK_TO_BACK_SEED)
+    for corr_phases, index_offset in ((4, 0), (2, 0), (2, 1), (2, 2), (2, 3)):
+        result = receive(element_i, element_q, corr_phases, index_offset=index_offset)
+        setting = "CORR_PHASES %d index offset %d" % (corr_phases, index_offset)
+        assert not result["dropped"], "%s: %d records dropped" % (setting, len(result["dropped"]))
+        reported = sorted((p["channel"], p["beam"], p["octets"][:4]) for p in result["packets"] if p["crc_ok"])
+        assert reported == sorted(sent), "%s: reported %s" % (setting, reported)
+        assert len(result["packets"]) == len(sent), "%s: %d reports" % (setting, len(result["packets"]))
 
 
 def main():

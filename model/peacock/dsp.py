@@ -20,6 +20,10 @@ HISTORY = 40
 HOLD_OFF = 40
 PHASE_SETS = {2: (0, 2), 3: (0, 1, 2), 4: (0, 1, 2, 3)}
 
+# A packet's newest 8 access-address symbols hold about a quarter of aa_energy, and detection asks for an eighth
+RECENT = 8
+RECENT_SHARE = 8
+
 # 256 * exp(-j*pi*m/4) with 181 for 256 * sqrt(2)/2
 TRANSFORM_TABLE = [(256, 0), (181, -181), (0, -256), (-181, -181),
                    (-256, 0), (-181, 181), (0, 256), (181, 181)]
@@ -132,16 +136,19 @@ def correlate(soft):
     base = 4 * (HISTORY - 1)
     aa_metric = np.zeros(count, dtype=np.int64)
     aa_energy = np.zeros(count, dtype=np.int64)
+    recent_energy = np.zeros(count, dtype=np.int64)
     pre_metric = np.zeros(count, dtype=np.int64)
     for k, weight in enumerate(aa_weights()):
         delay = 4 * (31 - k)
         window = padded[base - delay:base - delay + count]
         aa_metric += weight * window
         aa_energy += np.abs(window)
+        if k >= 32 - RECENT:
+            recent_energy += np.abs(window)
     for i, weight in enumerate(preamble_weights()):
         delay = 4 * (HISTORY - 1 - i)
         pre_metric += weight * padded[base - delay:base - delay + count]
-    return aa_metric, aa_energy, pre_metric
+    return aa_metric, aa_energy, recent_energy, pre_metric
 
 
 def detect(soft, corr_phases=4, aa_thresh=DEFAULT_AA_THRESH, pre_thresh=DEFAULT_PRE_THRESH,
@@ -152,7 +159,7 @@ def detect(soft, corr_phases=4, aa_thresh=DEFAULT_AA_THRESH, pre_thresh=DEFAULT_
     value modulo 4 is the correlator phase. Each record gives the sample n that
     ends the last access-address symbol and the sample after which it is sent.
     """
-    aa_metric, aa_energy, pre_metric = correlate(soft)
+    aa_metric, aa_energy, recent_energy, pre_metric = correlate(soft)
     phases = PHASE_SETS[corr_phases]
     records = []
     window_start = None
@@ -162,6 +169,7 @@ def detect(soft, corr_phases=4, aa_thresh=DEFAULT_AA_THRESH, pre_thresh=DEFAULT_
         phase = (n + index_offset) % 4
         hit = (phase in phases and n > quiet_until
                and 32 * aa_metric[n] >= aa_thresh * aa_energy[n]
+               and RECENT_SHARE * recent_energy[n] >= aa_energy[n]
                and pre_metric[n] >= pre_thresh and aa_metric[n] > 0)
         if hit:
             if window_start is None:
@@ -177,6 +185,7 @@ def detect(soft, corr_phases=4, aa_thresh=DEFAULT_AA_THRESH, pre_thresh=DEFAULT_
                 "phase": best[1],
                 "aa_metric": int(aa_metric[index]),
                 "aa_energy": int(aa_energy[index]),
+                "recent_energy": int(recent_energy[index]),
                 "pre_metric": int(pre_metric[index]),
             })
             quiet_until = n + HOLD_OFF

@@ -42,6 +42,7 @@ module corr #(
   logic               correlator_done [3][CORR_PHASES];
   logic signed [13:0] correlator_aa_metric [3][CORR_PHASES];
   logic [12:0]        correlator_aa_energy [3][CORR_PHASES];
+  logic [10:0]        correlator_recent_energy [3][CORR_PHASES];
   logic signed [11:0] correlator_pre_metric [3][CORR_PHASES];
 
   logic        token_valid [CORRELATOR_LATENCY];
@@ -50,6 +51,7 @@ module corr #(
   logic               metric_present;
   logic signed [13:0] metric_aa;
   logic [12:0]        metric_energy;
+  logic [10:0]        metric_recent;
   logic signed [11:0] metric_pre;
 
   logic               tested_valid;
@@ -156,14 +158,15 @@ module corr #(
   for (genvar c = 0; c < 3; c++) begin : g_channel
     for (genvar k = 0; k < CORR_PHASES; k++) begin : g_phase
       corr_phase u_phase (
-        .clk        (clk),
-        .clear      (clear),
-        .shift      (soft_valid && soft_channel == 2'(c) && sample_index[1:0] == phase_of(k)),
-        .soft_value (soft_value),
-        .done       (correlator_done[c][k]),
-        .aa_metric  (correlator_aa_metric[c][k]),
-        .aa_energy  (correlator_aa_energy[c][k]),
-        .pre_metric (correlator_pre_metric[c][k])
+        .clk           (clk),
+        .clear         (clear),
+        .shift         (soft_valid && soft_channel == 2'(c) && sample_index[1:0] == phase_of(k)),
+        .soft_value    (soft_value),
+        .done          (correlator_done[c][k]),
+        .aa_metric     (correlator_aa_metric[c][k]),
+        .aa_energy     (correlator_aa_energy[c][k]),
+        .recent_energy (correlator_recent_energy[c][k]),
+        .pre_metric    (correlator_pre_metric[c][k])
       );
     end
   end
@@ -194,6 +197,7 @@ module corr #(
     metric_present = 1'b0;
     metric_aa = '0;
     metric_energy = '0;
+    metric_recent = '0;
     metric_pre = '0;
     for (int c = 0; c < 3; c++) begin
       for (int k = 0; k < CORR_PHASES; k++) begin
@@ -201,6 +205,7 @@ module corr #(
           metric_present = 1'b1;
           metric_aa = correlator_aa_metric[c][k];
           metric_energy = correlator_aa_energy[c][k];
+          metric_recent = correlator_recent_energy[c][k];
           metric_pre = correlator_pre_metric[c][k];
         end
       end
@@ -208,23 +213,24 @@ module corr #(
   end
 
   corr_threshold u_threshold (
-    .clk            (clk),
-    .clear          (clear),
-    .in_valid       (token_valid[CORRELATOR_LATENCY - 1]),
-    .in_channel     (token_channel[CORRELATOR_LATENCY - 1]),
-    .in_phase       (sample_index[1:0]),
-    .in_present     (metric_present),
-    .in_aa_metric   (metric_aa),
-    .in_aa_energy   (metric_energy),
-    .in_pre_metric  (metric_pre),
-    .aa_thresh      (aa_thresh),
-    .pre_thresh     (pre_thresh),
-    .out_valid      (tested_valid),
-    .out_channel    (tested_channel),
-    .out_phase      (tested_phase),
-    .out_detect     (tested_detect),
-    .out_aa_metric  (tested_aa_metric),
-    .out_pre_metric (tested_pre_metric)
+    .clk              (clk),
+    .clear            (clear),
+    .in_valid         (token_valid[CORRELATOR_LATENCY - 1]),
+    .in_channel       (token_channel[CORRELATOR_LATENCY - 1]),
+    .in_phase         (sample_index[1:0]),
+    .in_present       (metric_present),
+    .in_aa_metric     (metric_aa),
+    .in_aa_energy     (metric_energy),
+    .in_recent_energy (metric_recent),
+    .in_pre_metric    (metric_pre),
+    .aa_thresh        (aa_thresh),
+    .pre_thresh       (pre_thresh),
+    .out_valid        (tested_valid),
+    .out_channel      (tested_channel),
+    .out_phase        (tested_phase),
+    .out_detect       (tested_detect),
+    .out_aa_metric    (tested_aa_metric),
+    .out_pre_metric   (tested_pre_metric)
   );
 
   // Choose the largest aa_metric within four samples, the lowest phase on a tie

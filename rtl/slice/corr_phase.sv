@@ -7,6 +7,7 @@ module corr_phase (
   output logic               done,
   output logic signed [13:0] aa_metric,
   output logic [12:0]        aa_energy,
+  output logic [10:0]        recent_energy,
   output logic signed [11:0] pre_metric
 );
 
@@ -140,5 +141,12 @@ module corr_phase (
       done <= row_valid && row_last;
     end
   end
+
+  // Give the energy of the newest 8 symbols from the row register
+  // The beat rests at 0 once the last row is summed, so the register holds row 0 again
+  // when done rises and keeps it until the next shift.
+  assign recent_energy = energy_row;
+
+  assert property (@(posedge clk) disable iff (clear) !(row_valid && row_last) || (!beat_busy && beat == 2'd0));
 
 endmodule

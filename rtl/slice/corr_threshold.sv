@@ -8,6 +8,7 @@ module corr_threshold (
   input  logic               in_present,
   input  logic signed [13:0] in_aa_metric,
   input  logic [12:0]        in_aa_energy,
+  input  logic [10:0]        in_recent_energy,
   input  logic signed [11:0] in_pre_metric,
   input  logic [5:0]         aa_thresh,
   input  logic [13:0]        pre_thresh,
@@ -27,6 +28,7 @@ module corr_threshold (
   logic signed [11:0] product_pre_metric;
   logic               product_pre_pass;
   logic               product_aa_positive;
+  logic               product_recent_pass;
   logic [15:0]        product_low;
   logic [15:0]        product_high;
 
@@ -36,8 +38,7 @@ module corr_threshold (
   logic               compare_present;
   logic signed [13:0] compare_aa_metric;
   logic signed [11:0] compare_pre_metric;
-  logic               compare_pre_pass;
-  logic               compare_aa_positive;
+  logic               compare_qualified;
   logic [18:0]        compare_product;
   logic signed [19:0] scaled_metric;
 
@@ -47,6 +48,7 @@ module corr_threshold (
     product_high <= 16'(in_aa_energy) * 16'(aa_thresh[5:3]);
     product_pre_pass <= 14'(in_pre_metric) >= $signed(pre_thresh);
     product_aa_positive <= in_aa_metric > 14'sd0;
+    product_recent_pass <= {in_recent_energy, 3'b000} >= 14'(in_aa_energy);
     product_channel <= in_channel;
     product_phase <= in_phase;
     product_present <= in_present;
@@ -57,8 +59,7 @@ module corr_threshold (
   // Join the halves
   always_ff @(posedge clk) begin
     compare_product <= 19'(product_low) + (19'(product_high) << 3);
-    compare_pre_pass <= product_pre_pass;
-    compare_aa_positive <= product_aa_positive;
+    compare_qualified <= product_pre_pass && product_aa_positive && product_recent_pass;
     compare_channel <= product_channel;
     compare_phase <= product_phase;
     compare_present <= product_present;
@@ -70,7 +71,7 @@ module corr_threshold (
   assign scaled_metric = 20'(compare_aa_metric) <<< 5;
 
   always_ff @(posedge clk) begin
-    out_detect <= compare_present && compare_aa_positive && compare_pre_pass && scaled_metric >= $signed({1'b0, compare_product});
+    out_detect <= compare_present && compare_qualified && scaled_metric >= $signed({1'b0, compare_product});
     out_channel <= compare_channel;
     out_phase <= compare_phase;
     out_aa_metric <= compare_aa_metric;
