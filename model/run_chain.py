@@ -17,10 +17,12 @@ def report(result, aa_thresh, pre_thresh, verbose):
     for record in result["records"]:
         if verbose:
             print("  record channel %d beam %d phase %d sample %d: aa_metric %d aa_energy %d"
-                  " (32*aa/energy %.1f against %d), pre_metric %d against %d"
+                  " (32*aa/energy %.1f against %d), recent_energy %d (energy/recent %.2f against 8),"
+                  " pre_metric %d against %d"
                   % (record["channel"], record["beam"], record["phase"], record["sample"],
                      record["aa_metric"], record["aa_energy"],
                      32.0 * record["aa_metric"] / record["aa_energy"], aa_thresh,
+                     record["recent_energy"], record["aa_energy"] / record["recent_energy"],
                      record["pre_metric"], pre_thresh))
     for record in result["dropped"]:
         print("  dropped record channel %d beam %d sample %d" % (record["channel"], record["beam"], record["sample"]))
