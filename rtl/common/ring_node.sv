@@ -190,18 +190,28 @@ module ring_node (
     end
   end
 
-  // Fill and empty the read holder
+  // Mark the read holder full or empty
   always_ff @(posedge ring_clk) begin
     if (!handshake_rst_n) begin
-      holder      <= 16'd0;
       holder_full <= 1'b0;
     end else if ((state == REQUEST) & ack_sync & !request_write) begin
-      holder      <= core_rdata;
       holder_full <= 1'b1;
     end else if (take & (in_op == OP_READ)) begin
       holder_full <= 1'b0;
     end else if (fetch_new) begin
       holder_full <= 1'b0;
+    end
+  end
+
+  // Fill the read holder
+  // Clear the value on the ring reset only. A core reset can land after a
+  // fetch has gone out accepted at byte 0, and its bytes 2 and 3 must still
+  // carry the value read. A ring reset cuts such a frame at every node.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      holder <= 16'd0;
+    end else if ((state == REQUEST) & ack_sync & !request_write) begin
+      holder <= core_rdata;
     end
   end
 
