@@ -63,7 +63,8 @@ below are derived in the plan.
        flight are lost. Register contents are kept.
 
 A structure that spans two domains is cleared while either domain's reset is
-low. Each clock gate is forced open while its domain is in reset, so that
+low. The exception is the value in a ring node's read holder, which only the
+ring reset clears (the core reset marks the holder empty). Each clock gate is forced open while its domain is in reset, so that
 units behind a closed gate receive their synchronous reset.
 
 Ports
@@ -1039,7 +1040,10 @@ Ring
 * A node decides ``accepted`` at byte 0. A taken read request empties the read
   holder, so an unfetched earlier result is lost. A fetch always returns the
   holder in bytes 2 and 3, and ``accepted`` says whether it was new. Either
-  reset empties the holder.
+  reset empties the holder, so the next fetch returns ``accepted`` clear. A
+  core reset keeps the holder's value, so a fetch accepted at byte 0 returns
+  the value read even when a core reset comes before its last byte. A ring
+  reset clears the value and cuts every frame in flight.
 * After ``ring_rst_n`` rises the master must wait 4 ``ring_clk`` cycles and
   must send whole frames. A frame cut by a reset is lost, never taken.
 * ``RELEASE_DELAY`` writes outside 48 to 80 are limited to the nearer bound.
