@@ -43,8 +43,13 @@ module elastic_buffer (
   logic [5:0]  read_gray_q;
   logic [5:0]  level_q;
   logic        not_empty;
-  logic [24:0] head_q;
+  logic [31:0] start_flags;
+  logic [31:0] next_start_flags;
+  logic [25:0] head_q;
   logic        head_valid_q;
+  logic        next_visible_q;
+  logic        head_known;
+  logic        head_start;
   logic        link_up_sync;
   logic        link_align_sync;
   logic        code_error_sync;
@@ -176,21 +181,38 @@ module elastic_buffer (
 
   assign not_empty = (write_pointer_read_q != read_pointer_q);
 
-  // Fetch the head entry
+  // Fetch the head entry and the start flag of the entry behind it
   // The head is trusted only when the pointer stood still and the entry was
   // already visible in the cycle that fetched it, because the entry flops
-  // belong to the write clock.
+  // belong to the write clock. The flag behind the head is trusted on the
+  // same terms and gives the new head's flag in the cycle after a move.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      start_flags[i] = entry_q[i][24];
+    end
+  end
+
+  assign next_start_flags = {start_flags[0], start_flags[31:1]};
+
   always_ff @(posedge rd_clk) begin
-    head_q <= entry_q[read_pointer_q[4:0]];
+    head_q <= {next_start_flags[read_pointer_q[4:0]], entry_q[read_pointer_q[4:0]]};
   end
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
-      head_valid_q <= 1'b0;
+      head_valid_q   <= 1'b0;
+      next_visible_q <= 1'b0;
     end else begin
-      head_valid_q <= not_empty & !move;
+      head_valid_q   <= not_empty & !move;
+      next_visible_q <= not_empty & (write_pointer_read_q != read_pointer_q + 6'd1);
     end
   end
+
+  // Take the head's flag from the last fetch after a move
+  // head_valid_q is low only after a move or when the head was not yet
+  // visible, and in the second case next_visible_q is low as well.
+  assign head_known = head_valid_q | next_visible_q;
+  assign head_start = head_valid_q ? head_q[24] : head_q[25];
 
   // Read slot every 8 cycles, restarted by the release
   always_ff @(posedge rd_clk) begin
@@ -217,7 +239,13 @@ module elastic_buffer (
   assign underflow    = aligned_q & link_up_sync & slot & !head_valid_q & !head_pending;
 
   // Drop everything while the link is down, else all but a multiframe start
-  assign drain = !aligned_q & !release_join & head_valid_q & (!link_up_sync | !head_q[24] | (level_q >= HOLD_LIMIT));
+  // The lane drains one entry a cycle on the flag alone. At one entry every
+  // second cycle, a lane whose held start aged out could reach the next
+  // start only after its release, in every multiframe. The fill level lags a
+  // move by one cycle, so a start is dropped for age only after the pointer
+  // stood still.
+  assign drain = !aligned_q & !release_join & head_known &
+                 (!link_up_sync | !head_start | (head_valid_q & (level_q >= HOLD_LIMIT)));
   assign move  = read | drain;
 
   always_comb begin
