@@ -371,8 +371,9 @@ multiframe at the release phase.
   flag. If it does not, the lane becomes unaligned.
 * An unaligned lane that is up drops every sample at the head of its buffer
   that is not a multiframe start, and holds a multiframe-start sample at the
-  head. If the buffer reaches 28 entries while holding, the held sample is
-  dropped too, so the lane always holds its newest multiframe start. At the
+  head. It drops up to one sample a core cycle. If the buffer reaches 28
+  entries while holding, the held sample is dropped too, so the lane always
+  holds its newest multiframe start. At the
   next release it reads the held sample and becomes aligned.
 * A lane whose link leaves ``DATA``, or whose buffer is empty at a read,
   becomes unaligned at once and sends zero samples. Its read pointer never
@@ -414,10 +415,12 @@ offsets 2 to 7 reads twice within 8 cycles, and the element bus carries one
 sample an element slot, so the sample of the last read slot can be lost.
 Every lane loses the same sample, so the lanes stay on one instant.
 
-Reading the head at offset 1 would need the entry at the moved pointer in
-the same cycle, that is a second 32-to-1 selection of 25 bits behind the
+Reading the head at offset 1 would need the whole entry at the moved
+pointer in the same cycle, that is a second 32-to-1 selection of 25 bits behind the
 move logic. That path is not built, because the slice's core_clk paths meet
-setup with less than 1 ps to spare at the slow corner.
+setup with less than 1 ps to spare at the slow corner. Only the
+multiframe-start flag of the entry behind the head is fetched ahead, for the
+drain of an unaligned lane.
 
 Skew between lanes of up to 40 ns and drift of up to 5 ns are absorbed
 without overflow for every ``RELEASE_DELAY`` in its range (48 to 80).
