@@ -253,6 +253,16 @@ the specification's range.
 At the default D of 64 cycles the wait lies between about 25 and 115 ns. The
 realignment test must show zero overflows at both ends of the skew range.
 
+A rearm that moves the release phase earlier can leave a late lane holding a
+start that ages out before the next release. When the held start is dropped
+at 28 entries, 27 samples lie behind it and the next start is written four
+samples (31 ns) later. The lane drops one entry every core cycle, so it
+clears those 27 entries and the ones written meanwhile in about 31 ns, and
+the next start reaches the head a few cycles after it becomes visible, inside
+the shortest wait. At one entry every second cycle the drain takes about
+60 ns, and lanes about 23 ns or more behind the reference missed their
+release at every multiframe.
+
 Element and beam buses
 ----------------------
 
