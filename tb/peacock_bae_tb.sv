@@ -1740,6 +1740,10 @@ module peacock_bae_tb;
 
     stall_one_lane();
     rearm_at_offsets();
+
+    // Rearm to an earlier phase with one lane far behind
+    rearm_behind(34.0, 0.0, 64, 48);
+    rearm_behind(40.0, 5.0, 80, 48);
   endtask
 
   task automatic release_after_rearm(output logic [7:0] phase);
@@ -2022,6 +2026,94 @@ module peacock_bae_tb;
         fail($sformatf("rearm at offset %0d with head %0d not reached", i / 2, i % 2));
     expect_no_overflows();
     $display("bench: rearm cases passed at every offset");
+  endtask
+
+  // Align every link at one RELEASE_DELAY with one lane far behind the other seven, then rearm at a
+  // smaller delay, which moves the release phase earlier. A lane may leave alignment at the first
+  // release of the new phase but must join at the next, the late lane as well. The late lane's
+  // drift is a triangle of the given peak-to-peak size over 12 us, rising through its middle when
+  // the links start, so that the lane moves further behind across the rearm.
+  task automatic rearm_behind(input real late_ns, input real drift_ns, input int from_delay, input int to_delay);
+    int late;
+    int since;
+    longint first;
+    string name;
+    logic [7:0] phase;
+    logic [15:0] value;
+    logic [15:0] counts [LANES];
+
+    late = random_range(0, 7);
+    name = $sformatf("lane %0d %0.1f ns behind with %0.1f ns of drift, rearm from RELEASE_DELAY %0d to %0d", late, late_ns,
+                     drift_ns, from_delay, to_delay);
+    $display("bench: %s", name);
+
+    // Arm at the first delay while every link is down, so that the seven lanes on time set the phase
+    for (int k = 0; k < LANES; k++)
+      lane_stop(k);
+    wait_lanes(8'h00, 8'h00, 2.0);
+    ring_write(0, RELEASE_DELAY, 16'(from_delay));
+    ring_write(0, ALIGN_CTRL, 16'd1);
+    first = 0;
+    for (int k = 0; k < LANES; k++) begin
+      drift_amplitude[k] = 0.0;
+      lane_restart(k, skew_bits((k == late) ? late_ns : 0.0));
+      if (ilas_start[k] > first)
+        first = ilas_start[k];
+    end
+
+    // Start every alignment multiframe on one symbol, so that the late lane cannot enter DATA a
+    // multiframe ahead of the others and set the phase
+    for (int k = 0; k < LANES; k++)
+      ilas_start[k] = first;
+    drift_amplitude[late] = drift_ns / 2.0;
+    drift_period[late] = 12000.0;
+    drift_offset[late] = 0.25 - $realtime / 12000.0;
+    wait_ns(400.0);
+    wait_lanes(8'hFF, 8'hFF, 8.0);
+    ring_read(0, ALIGN_CTRL, value);
+    $display("bench: all lanes aligned at release phase %0d with RELEASE_DELAY %0d", value[7:0], from_delay);
+    clear_counters();
+
+    // Rearm at the second delay and wait past the next release
+    since = status_records.size();
+    ring_write(0, RELEASE_DELAY, 16'(to_delay));
+    release_after_rearm(phase);
+    wait_ns(3.0 * 256.0 * core_period);
+    expect_rejoin(name, since);
+    expect_register(0, LANE_STATUS, 16'hFFFF, 16'hFFFF);
+    ring_read_slices(OVERFLOWS, counts);
+    for (int k = 0; k < LANES; k++)
+      if (counts[k] != 16'd0)
+        fail($sformatf("%s: lane %0d OVERFLOWS %0d", name, k, counts[k]));
+    ring_read_slices(UNDERFLOWS, counts);
+    for (int k = 0; k < LANES; k++)
+      if (counts[k] != 16'd0)
+        fail($sformatf("%s: lane %0d UNDERFLOWS %0d", name, k, counts[k]));
+    $display("bench: %s: every lane aligned at the next release", name);
+  endtask
+
+  // Each lane stays aligned, or leaves alignment at one release and joins 256 cycles later
+  task automatic expect_rejoin(input string name, input int since);
+    longint lost;
+    logic joined;
+    logic [63:0] record;
+    for (int k = 0; k < LANES; k++) begin
+      lost = -1;
+      joined = 1'b0;
+      for (int i = since; i < status_records.size(); i++) begin
+        record = status_records[i];
+        if (int'(record[59:57]) != k)
+          continue;
+        if (lost < 0 && record[56:55] == 2'd3)
+          lost = longint'(record[31:0]);
+        else if (lost >= 0 && !joined && record[56:55] == 2'd2 && record[31:0] == 32'(lost + 256))
+          joined = 1'b1;
+        else
+          fail($sformatf("%s: lane %0d status record %016h out of place", name, k, record));
+      end
+      if (lost >= 0 && !joined)
+        fail($sformatf("%s: lane %0d left alignment at cycle %0d and did not join at the next release", name, k, lost));
+    end
   endtask
 
   // Stall one lane's word clock with its link up. Its edges hold for 29 periods, which empties the
