@@ -2335,6 +2335,56 @@ module peacock_bae_tb;
     expect_register(0, RELEASE_DELAY, 16'hFFFF, 16'd64);
     expect_register(1, AA_THRESH, 16'h003F, 16'd24);
     wait_lanes(8'hFF, 8'hFF, 6.0);
+
+    // Read fetches cut by a core reset at the top's node and at slice 0's
+    fetch_across_core_reset(0);
+    fetch_across_core_reset(1);
+  endtask
+
+  // Take a read request of ID, send its fetch 8 ring cycles later, and assert the core reset for
+  // 120 ns from half a ring cycle before each byte of the fetch reaches the node. The fetch must
+  // come back refused, or accepted with the whole ID. Byte b of a frame that enters in the cycle
+  // after edge D reaches hop h at edge D + h + b + 1.
+  task automatic fetch_across_core_reset(input int hop);
+    logic returned;
+    logic accepted;
+    logic [15:0] value;
+    logic [15:0] id;
+    logic [7:0] address;
+
+    address = (hop == 0) ? TOP_ID : SLICE_ID;
+    id = (hop == 0) ? 16'hBAE1 : 16'h5A1C;
+    for (int b = 0; b < 4; b++) begin
+      ring_send(OP_REQUEST, hop, address, 16'd0);
+      ring_idle(4);
+      fork
+        begin
+          ring_send(OP_FETCH, hop, address, 16'd0);
+          ring_idle(1);
+        end
+        begin
+          @(posedge ring_clk);
+          repeat (hop + b) @(posedge ring_clk);
+          #(ring_period / 2.0);
+          core_rst_n = 1'b0;
+          wait_ns(120.0);
+          core_rst_n = 1'b1;
+        end
+      join
+      ring_collect(OP_REQUEST, hop, address, 16'd0, returned, accepted, value);
+      if (!accepted)
+        fail($sformatf("read request of ID to hop %0d refused ahead of the fetch", hop));
+      ring_collect(OP_FETCH, hop, address, 16'd0, returned, accepted, value);
+      $display("bench: fetch from hop %0d with a core reset before byte %0d: accepted %0d, data %04h", hop, b, accepted, value);
+      if (accepted && value != id)
+        fail($sformatf("fetch from hop %0d with a core reset half a ring cycle before byte %0d: accepted with %04h, ID is %04h",
+                       hop, b, value, id));
+
+      // Let the core side leave reset before the next request
+      wait_ns(100.0);
+      ring_idle(4);
+    end
+    wait_lanes(8'hFF, 8'hFF, 6.0);
   endtask
 
   // Resets in one cycle of a write handshake
