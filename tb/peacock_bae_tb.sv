@@ -2815,6 +2815,38 @@ module peacock_bae_tb;
       lane_restart(k, skew_bits(random_real(0.0, 40.0)));
     wait_lanes(8'hFF, 8'hFF, 8.0);
     $display("bench: rx resets leave the lanes down until their links restart");
+
+    // Link-down records of every lane at once
+    rx_resets_link_records();
+  endtask
+
+  // Reset every receiver together for 80 ns with the report stream ready. Each lane's link goes
+  // down, so each lane must give a link-down record, whatever follows it.
+  task automatic rx_resets_link_records();
+    int since;
+    string missing;
+
+    rpt_low = 1'b0;
+    rpt_percent = 100;
+    wait_ns(500.0);
+    since = status_records.size();
+    rx_rst_n = 8'h00;
+    wait_ns(80.0);
+    rx_rst_n = 8'hFF;
+    wait_ns(1500.0);
+    expect_register(0, LANE_STATUS, 16'hFFFF, 16'h0000);
+
+    // List the lanes without a link-down record
+    missing = "";
+    for (int k = 0; k < LANES; k++)
+      if (!has_event(k, 0, since))
+        missing = {missing, $sformatf(" %0d", k)};
+    if (missing != "")
+      fail($sformatf("rx resets of every lane together: no link-down record for lanes%s", missing));
+    for (int k = 0; k < LANES; k++)
+      lane_restart(k, skew_bits(random_real(0.0, 40.0)));
+    wait_lanes(8'hFF, 8'hFF, 8.0);
+    $display("bench: rx resets of every lane together gave a link-down record for each");
   endtask
 
 
@@ -3565,6 +3597,42 @@ module peacock_bae_tb;
     case_start = ((sample_now() + 160) / 32) * 32 - 1024;
     wait_sample(case_start + 32 * (203 + 12));
     drop_cleared_records();
+
+    // A link lost while a packet record waits
+    link_loss_behind_packet();
+  endtask
+
+  // Hold rpt_ready low until the channel 37 packet record waits at the port, then take one lane's
+  // link down. The lane's status event waits behind the packet, and once the stream moves again
+  // a link-down record must come for it.
+  task automatic link_loss_behind_packet();
+    int lane;
+    int since;
+    real deadline;
+
+    lane = random_range(0, 7);
+    rpt_low = 1'b1;
+    deadline = $realtime + 150000.0;
+    while (!(rpt_valid && rpt_data[63:60] == 4'd1)) begin
+      if ($realtime > deadline)
+        fail("no packet record waits at the report port");
+      wait_ns(200.0);
+    end
+    $display("bench: packet record waits with rpt_ready low, lane %0d link stopped", lane);
+
+    // Stop the link behind the waiting record
+    since = status_records.size();
+    lane_stop(lane);
+    wait_ns(1000.0);
+    expect_register(lane + 1, LINK, 16'h000C, 16'h0000);
+    rpt_low = 1'b0;
+    wait_ns(1000.0);
+    if (!has_event(lane, 0, since))
+      fail($sformatf("lane %0d link lost behind a waiting packet record: no link-down record", lane));
+    lane_restart(lane, skew_bits(random_real(0.0, 40.0)));
+    wait_ns(400.0);
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    $display("bench: lane %0d gave its link-down record after the packet record", lane);
   endtask
 
   // Watchdog
@@ -3648,6 +3716,7 @@ module peacock_bae_tb;
       "packets":      timeout_us = 700.0;
       "realign":      timeout_us = 300.0;
       "window":       timeout_us = 300.0;
+      "closeddrop":   timeout_us = 300.0;
       default:        timeout_us = 200.0;
     endcase
     void'($value$plusargs("timeout_us=%f", timeout_us));
