@@ -2031,12 +2031,13 @@ module peacock_bae_tb;
   // Align every link at one RELEASE_DELAY with one lane far behind the other seven, then rearm at a
   // smaller delay, which moves the release phase earlier. A lane may leave alignment at the first
   // release of the new phase but must join at the next, the late lane as well. The late lane's
-  // drift is a triangle of the given peak-to-peak size over 12 us, rising through its middle when
-  // the links start, so that the lane moves further behind across the rearm.
+  // drift is a triangle of the given peak-to-peak size over 12 us. It runs through its whole range
+  // while the links align and peaks, with the lane furthest behind, at the rearm.
   task automatic rearm_behind(input real late_ns, input real drift_ns, input int from_delay, input int to_delay);
     int late;
     int since;
     longint first;
+    real peak;
     string name;
     logic [7:0] phase;
     logic [15:0] value;
@@ -2065,19 +2066,23 @@ module peacock_bae_tb;
     // multiframe ahead of the others and set the phase
     for (int k = 0; k < LANES; k++)
       ilas_start[k] = first;
+    peak = $realtime + 10000.0;
     drift_amplitude[late] = drift_ns / 2.0;
     drift_period[late] = 12000.0;
-    drift_offset[late] = 0.25 - $realtime / 12000.0;
+    drift_offset[late] = 0.5 - peak / 12000.0;
     wait_ns(400.0);
     wait_lanes(8'hFF, 8'hFF, 8.0);
     ring_read(0, ALIGN_CTRL, value);
     $display("bench: all lanes aligned at release phase %0d with RELEASE_DELAY %0d", value[7:0], from_delay);
     clear_counters();
 
-    // Rearm at the second delay and wait past the next release
+    // Rearm at the second delay just ahead of the drift's peak and wait past the next release
+    if ($realtime < peak - 1000.0)
+      wait_ns(peak - 1000.0 - $realtime);
     since = status_records.size();
     ring_write(0, RELEASE_DELAY, 16'(to_delay));
     release_after_rearm(phase);
+    $display("bench: lane %0d %0.1f ns behind at the rearm", late, late_ns + drift(late, $realtime));
     wait_ns(3.0 * 256.0 * core_period);
     expect_rejoin(name, since);
     expect_register(0, LANE_STATUS, 16'hFFFF, 16'hFFFF);
