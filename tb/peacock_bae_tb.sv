@@ -2825,33 +2825,46 @@ module peacock_bae_tb;
     rx_resets_link_records();
   endtask
 
-  // Reset every receiver together for 80 ns with the report stream ready. Each lane's link goes
-  // down, so each lane must give a link-down record, whatever follows it.
+  // Reset every receiver together for 80 ns with the report stream ready, once in each core cycle
+  // of an element slot period. A lane's alignment loss reaches the top at its next element slot,
+  // so that cycle sets the time that the link-down records have to leave. Every lane must give a
+  // link-down record each time, whatever follows it.
   task automatic rx_resets_link_records();
     int since;
+    longint first;
     string missing;
 
     rpt_low = 1'b0;
     rpt_percent = 100;
-    wait_ns(500.0);
-    since = status_records.size();
-    rx_rst_n = 8'h00;
-    wait_ns(80.0);
-    rx_rst_n = 8'hFF;
-    wait_ns(1500.0);
-    expect_register(0, LANE_STATUS, 16'hFFFF, 16'h0000);
+    first = 0;
+    for (int step = 0; step < 8; step++) begin
+      // Assert the resets one core cycle later in the slot period than the last time
+      @(posedge core_clk);
+      if (step == 0)
+        first = core_cycles;
+      while ((core_cycles - first - longint'(step)) % 8 != 0)
+        @(posedge core_clk);
+      #(0.1);
+      since = status_records.size();
+      rx_rst_n = 8'h00;
+      wait_ns(80.0);
+      rx_rst_n = 8'hFF;
+      wait_ns(500.0);
+      expect_register(0, LANE_STATUS, 16'hFFFF, 16'h0000);
 
-    // List the lanes without a link-down record
-    missing = "";
-    for (int k = 0; k < LANES; k++)
-      if (!has_event(k, 0, since))
-        missing = {missing, $sformatf(" %0d", k)};
-    if (missing != "")
-      fail($sformatf("rx resets of every lane together: no link-down record for lanes%s", missing));
-    for (int k = 0; k < LANES; k++)
-      lane_restart(k, skew_bits(random_real(0.0, 40.0)));
-    wait_lanes(8'hFF, 8'hFF, 8.0);
-    $display("bench: rx resets of every lane together gave a link-down record for each");
+      // List the lanes without a link-down record
+      missing = "";
+      for (int k = 0; k < LANES; k++)
+        if (!has_event(k, 0, since))
+          missing = {missing, $sformatf(" %0d", k)};
+      if (missing != "")
+        fail($sformatf("rx resets of every lane together, step %0d of 8 through an element slot period: no link-down record for lanes%s",
+                       step, missing));
+      for (int k = 0; k < LANES; k++)
+        lane_restart(k, skew_bits(random_real(0.0, 40.0)));
+      wait_lanes(8'hFF, 8'hFF, 8.0);
+    end
+    $display("bench: rx resets of every lane together gave a link-down record for each, in every cycle of a slot period");
   endtask
 
 
