@@ -1740,6 +1740,10 @@ module peacock_bae_tb;
 
     stall_one_lane();
     rearm_at_offsets();
+
+    // Rearm to an earlier phase with one lane far behind
+    rearm_behind(34.0, 0.0, 64, 48);
+    rearm_behind(40.0, 5.0, 80, 48);
   endtask
 
   task automatic release_after_rearm(output logic [7:0] phase);
@@ -2024,6 +2028,99 @@ module peacock_bae_tb;
     $display("bench: rearm cases passed at every offset");
   endtask
 
+  // Align every link at one RELEASE_DELAY with one lane far behind the other seven, then rearm at a
+  // smaller delay, which moves the release phase earlier. A lane may leave alignment at the first
+  // release of the new phase but must join at the next, the late lane as well. The late lane's
+  // drift is a triangle of the given peak-to-peak size over 12 us. It runs through its whole range
+  // while the links align and peaks, with the lane furthest behind, at the rearm.
+  task automatic rearm_behind(input real late_ns, input real drift_ns, input int from_delay, input int to_delay);
+    int late;
+    int since;
+    longint first;
+    real peak;
+    string name;
+    logic [7:0] phase;
+    logic [15:0] value;
+    logic [15:0] counts [LANES];
+
+    late = random_range(0, 7);
+    name = $sformatf("lane %0d %0.1f ns behind with %0.1f ns of drift, rearm from RELEASE_DELAY %0d to %0d", late, late_ns,
+                     drift_ns, from_delay, to_delay);
+    $display("bench: %s", name);
+
+    // Arm at the first delay while every link is down, so that the seven lanes on time set the phase
+    for (int k = 0; k < LANES; k++)
+      lane_stop(k);
+    wait_lanes(8'h00, 8'h00, 2.0);
+    ring_write(0, RELEASE_DELAY, 16'(from_delay));
+    ring_write(0, ALIGN_CTRL, 16'd1);
+    first = 0;
+    for (int k = 0; k < LANES; k++) begin
+      drift_amplitude[k] = 0.0;
+      lane_restart(k, skew_bits((k == late) ? late_ns : 0.0));
+      if (ilas_start[k] > first)
+        first = ilas_start[k];
+    end
+
+    // Start every alignment multiframe on one symbol, so that the late lane cannot enter DATA a
+    // multiframe ahead of the others and set the phase
+    for (int k = 0; k < LANES; k++)
+      ilas_start[k] = first;
+    peak = $realtime + 10000.0;
+    drift_amplitude[late] = drift_ns / 2.0;
+    drift_period[late] = 12000.0;
+    drift_offset[late] = 0.5 - peak / 12000.0;
+    wait_ns(400.0);
+    wait_lanes(8'hFF, 8'hFF, 8.0);
+    ring_read(0, ALIGN_CTRL, value);
+    $display("bench: all lanes aligned at release phase %0d with RELEASE_DELAY %0d", value[7:0], from_delay);
+    clear_counters();
+
+    // Rearm at the second delay just ahead of the drift's peak and wait past the next release
+    if ($realtime < peak - 1000.0)
+      wait_ns(peak - 1000.0 - $realtime);
+    since = status_records.size();
+    ring_write(0, RELEASE_DELAY, 16'(to_delay));
+    release_after_rearm(phase);
+    $display("bench: lane %0d %0.1f ns behind at the rearm", late, late_ns + drift(late, $realtime));
+    wait_ns(3.0 * 256.0 * core_period);
+    expect_rejoin(name, since);
+    expect_register(0, LANE_STATUS, 16'hFFFF, 16'hFFFF);
+    ring_read_slices(OVERFLOWS, counts);
+    for (int k = 0; k < LANES; k++)
+      if (counts[k] != 16'd0)
+        fail($sformatf("%s: lane %0d OVERFLOWS %0d", name, k, counts[k]));
+    ring_read_slices(UNDERFLOWS, counts);
+    for (int k = 0; k < LANES; k++)
+      if (counts[k] != 16'd0)
+        fail($sformatf("%s: lane %0d UNDERFLOWS %0d", name, k, counts[k]));
+    $display("bench: %s: every lane aligned at the next release", name);
+  endtask
+
+  // Each lane stays aligned, or leaves alignment at one release and joins 256 cycles later
+  task automatic expect_rejoin(input string name, input int since);
+    longint lost;
+    logic joined;
+    logic [63:0] record;
+    for (int k = 0; k < LANES; k++) begin
+      lost = -1;
+      joined = 1'b0;
+      for (int i = since; i < status_records.size(); i++) begin
+        record = status_records[i];
+        if (int'(record[59:57]) != k)
+          continue;
+        if (lost < 0 && record[56:55] == 2'd3)
+          lost = longint'(record[31:0]);
+        else if (lost >= 0 && !joined && record[56:55] == 2'd2 && record[31:0] == 32'(lost + 256))
+          joined = 1'b1;
+        else
+          fail($sformatf("%s: lane %0d status record %016h out of place", name, k, record));
+      end
+      if (lost >= 0 && !joined)
+        fail($sformatf("%s: lane %0d left alignment at cycle %0d and did not join at the next release", name, k, lost));
+    end
+  endtask
+
   // Stall one lane's word clock with its link up. Its edges hold for 29 periods, which empties the
   // buffer, and 70 words at 0.6 of the period then put them back where they were. The high phase
   // stays half a period, so a shorter period would merge edges. The first log of the rearm cases
@@ -2242,6 +2339,56 @@ module peacock_bae_tb;
     core_rst_n = 1'b1;
     expect_register(0, RELEASE_DELAY, 16'hFFFF, 16'd64);
     expect_register(1, AA_THRESH, 16'h003F, 16'd24);
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+
+    // Read fetches cut by a core reset at the top's node and at slice 0's
+    fetch_across_core_reset(0);
+    fetch_across_core_reset(1);
+  endtask
+
+  // Take a read request of ID, send its fetch 8 ring cycles later, and assert the core reset for
+  // 120 ns from half a ring cycle before each byte of the fetch reaches the node. The fetch must
+  // come back refused, or accepted with the whole ID. Byte b of a frame that enters in the cycle
+  // after edge D reaches hop h at edge D + h + b + 1.
+  task automatic fetch_across_core_reset(input int hop);
+    logic returned;
+    logic accepted;
+    logic [15:0] value;
+    logic [15:0] id;
+    logic [7:0] address;
+
+    address = (hop == 0) ? TOP_ID : SLICE_ID;
+    id = (hop == 0) ? 16'hBAE1 : 16'h5A1C;
+    for (int b = 0; b < 4; b++) begin
+      ring_send(OP_REQUEST, hop, address, 16'd0);
+      ring_idle(4);
+      fork
+        begin
+          ring_send(OP_FETCH, hop, address, 16'd0);
+          ring_idle(1);
+        end
+        begin
+          @(posedge ring_clk);
+          repeat (hop + b) @(posedge ring_clk);
+          #(ring_period / 2.0);
+          core_rst_n = 1'b0;
+          wait_ns(120.0);
+          core_rst_n = 1'b1;
+        end
+      join
+      ring_collect(OP_REQUEST, hop, address, 16'd0, returned, accepted, value);
+      if (!accepted)
+        fail($sformatf("read request of ID to hop %0d refused ahead of the fetch", hop));
+      ring_collect(OP_FETCH, hop, address, 16'd0, returned, accepted, value);
+      $display("bench: fetch from hop %0d with a core reset before byte %0d: accepted %0d, data %04h", hop, b, accepted, value);
+      if (accepted && value != id)
+        fail($sformatf("fetch from hop %0d with a core reset half a ring cycle before byte %0d: accepted with %04h, ID is %04h",
+                       hop, b, value, id));
+
+      // Let the core side leave reset before the next request
+      wait_ns(100.0);
+      ring_idle(4);
+    end
     wait_lanes(8'hFF, 8'hFF, 6.0);
   endtask
 
@@ -2673,6 +2820,51 @@ module peacock_bae_tb;
       lane_restart(k, skew_bits(random_real(0.0, 40.0)));
     wait_lanes(8'hFF, 8'hFF, 8.0);
     $display("bench: rx resets leave the lanes down until their links restart");
+
+    // Link-down records of every lane at once
+    rx_resets_link_records();
+  endtask
+
+  // Reset every receiver together for 80 ns with the report stream ready, once in each core cycle
+  // of an element slot period. A lane's alignment loss reaches the top at its next element slot,
+  // so that cycle sets the time that the link-down records have to leave. Every lane must give a
+  // link-down record each time, whatever follows it.
+  task automatic rx_resets_link_records();
+    int since;
+    longint first;
+    string missing;
+
+    rpt_low = 1'b0;
+    rpt_percent = 100;
+    first = 0;
+    for (int step = 0; step < 8; step++) begin
+      // Assert the resets one core cycle later in the slot period than the last time
+      @(posedge core_clk);
+      if (step == 0)
+        first = core_cycles;
+      while ((core_cycles - first - longint'(step)) % 8 != 0)
+        @(posedge core_clk);
+      #(0.1);
+      since = status_records.size();
+      rx_rst_n = 8'h00;
+      wait_ns(80.0);
+      rx_rst_n = 8'hFF;
+      wait_ns(500.0);
+      expect_register(0, LANE_STATUS, 16'hFFFF, 16'h0000);
+
+      // List the lanes without a link-down record
+      missing = "";
+      for (int k = 0; k < LANES; k++)
+        if (!has_event(k, 0, since))
+          missing = {missing, $sformatf(" %0d", k)};
+      if (missing != "")
+        fail($sformatf("rx resets of every lane together, step %0d of 8 through an element slot period: no link-down record for lanes%s",
+                       step, missing));
+      for (int k = 0; k < LANES; k++)
+        lane_restart(k, skew_bits(random_real(0.0, 40.0)));
+      wait_lanes(8'hFF, 8'hFF, 8.0);
+    end
+    $display("bench: rx resets of every lane together gave a link-down record for each, in every cycle of a slot period");
   endtask
 
 
@@ -3423,6 +3615,42 @@ module peacock_bae_tb;
     case_start = ((sample_now() + 160) / 32) * 32 - 1024;
     wait_sample(case_start + 32 * (203 + 12));
     drop_cleared_records();
+
+    // A link lost while a packet record waits
+    link_loss_behind_packet();
+  endtask
+
+  // Hold rpt_ready low until the channel 37 packet record waits at the port, then take one lane's
+  // link down. The lane's status event waits behind the packet, and once the stream moves again
+  // a link-down record must come for it.
+  task automatic link_loss_behind_packet();
+    int lane;
+    int since;
+    real deadline;
+
+    lane = random_range(0, 7);
+    rpt_low = 1'b1;
+    deadline = $realtime + 150000.0;
+    while (!(rpt_valid && rpt_data[63:60] == 4'd1)) begin
+      if ($realtime > deadline)
+        fail("no packet record waits at the report port");
+      wait_ns(200.0);
+    end
+    $display("bench: packet record waits with rpt_ready low, lane %0d link stopped", lane);
+
+    // Stop the link behind the waiting record
+    since = status_records.size();
+    lane_stop(lane);
+    wait_ns(1000.0);
+    expect_register(lane + 1, LINK, 16'h000C, 16'h0000);
+    rpt_low = 1'b0;
+    wait_ns(1000.0);
+    if (!has_event(lane, 0, since))
+      fail($sformatf("lane %0d link lost behind a waiting packet record: no link-down record", lane));
+    lane_restart(lane, skew_bits(random_real(0.0, 40.0)));
+    wait_ns(400.0);
+    wait_lanes(8'hFF, 8'hFF, 6.0);
+    $display("bench: lane %0d gave its link-down record after the packet record", lane);
   endtask
 
   // Watchdog
@@ -3506,6 +3734,7 @@ module peacock_bae_tb;
       "packets":      timeout_us = 700.0;
       "realign":      timeout_us = 300.0;
       "window":       timeout_us = 300.0;
+      "closeddrop":   timeout_us = 300.0;
       default:        timeout_us = 200.0;
     endcase
     void'($value$plusargs("timeout_us=%f", timeout_us));
