@@ -8,7 +8,7 @@ module peacock_bae_tb;
 
   localparam int LANES = 8;
   localparam int HISTORY = 4096;
-  localparam int CASE_LINES = 32768;
+  localparam int CASE_LINES = 65536;
   localparam int LOG_WORDS = 2049;
   localparam longint NOT_FOUND = -64'd1000000000;
 
@@ -1486,6 +1486,9 @@ module peacock_bae_tb;
     packet_first.delete();
     packet_count.delete();
     packets_pass(1);
+
+    // Two packets a channel, T_IFS apart, with the registers as reset
+    interframe_pass();
   endtask
 
   task automatic packets_pass(input int offset);
@@ -1575,6 +1578,119 @@ module peacock_bae_tb;
         hammer_delay_line(c, mapped_beam(int'(packet_file[expected_start[file_packet_of_channel(c)]][57:55])),
                           32 * (record_sample[c] + 20));
       end
+  endtask
+
+  // Reports from index first against the case's packets.hex, one for one in the order the packets end
+  task automatic check_reports_in_order(input string name, input int first);
+    logic [63:0] got;
+    logic [63:0] want;
+    logic [63:0] mask;
+    string crc;
+    int p;
+
+    for (p = first; p < packet_first.size(); p++) begin
+      got = packet_words[packet_first[p]];
+      crc = got[51] ? "correct" : "wrong";
+      if (got[50])
+        crc = {crc, ", length cut"};
+      $display("bench: %s report %0d: channel %0d beam %0d phase %0d length %0d, CRC %s, cycle %0d", name, p - first,
+               37 + int'(got[59:58]), got[57:55], got[49:48], got[47:40], crc, got[31:0]);
+    end
+
+    // Stop at the first report that differs, since every later one is shifted
+    for (int f = 0; f < expected_packets; f++) begin
+      p = first + f;
+      want = map_word0(packet_file[expected_start[f]]);
+      if (p >= packet_first.size()) begin
+        fail($sformatf("%s: %0d of %0d packet reports, the channel %0d packet from beam %0d is missing", name,
+                       packet_first.size() - first, expected_packets, 37 + int'(want[59:58]), want[57:55]));
+        return;
+      end
+      got = packet_words[packet_first[p]];
+      if (got[59:55] != want[59:55]) begin
+        fail($sformatf("%s: report %0d is channel %0d beam %0d, expected the channel %0d packet from beam %0d", name, f,
+                       37 + int'(got[59:58]), got[57:55], 37 + int'(want[59:58]), want[57:55]));
+        return;
+      end
+      if (packet_count[p] != expected_words[f]) begin
+        fail($sformatf("%s: report %0d has %0d words, expected %0d", name, f, packet_count[p], expected_words[f]));
+        return;
+      end
+      for (int w = 0; w < expected_words[f]; w++) begin
+        got = packet_words[packet_first[p] + w];
+        want = packet_file[expected_start[f] + w];
+        mask = '1;
+        if (w == 0) begin
+          want = map_word0(want);
+          mask = 64'hFF8C_FF00_0000_0000;
+        end
+        if (w == 1)
+          mask = 64'h0000_0000_0000_00FF;
+        if ((got & mask) != (want & mask)) begin
+          fail($sformatf("%s: report %0d word %0d is %016h, expected %016h under mask %016h", name, f, w, got, want,
+                         mask));
+          return;
+        end
+      end
+    end
+    if (packet_first.size() - first != expected_packets) begin
+      fail($sformatf("%s: %0d packet reports, expected %0d", name, packet_first.size() - first, expected_packets));
+      return;
+    end
+    $display("bench: %s: %0d reports match the case in order", name, expected_packets);
+  endtask
+
+  task automatic wait_reports(input int first, input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ((packet_first.size() - first < expected_packets || report_remaining != 0) && $realtime < deadline)
+      wait_ns(500.0);
+  endtask
+
+  // Each channel carries a packet and, 150 us (T_IFS) after its end, a second one from another beam.
+  // Every register but WINDOW holds its reset value. The case goes on for 41 us of noise after the
+  // last packet, so that the correlators' windows leave it. Silence that opened a collection would
+  // take the channel for the next packet, or hold the window open after the last report.
+  task automatic interframe_pass();
+    int first;
+    logic [15:0] drops [2];
+    logic [15:0] reported [2];
+    logic [15:0] value;
+
+    load_elements({case_dir, "/interframe/elements.hex"});
+    load_packets("interframe");
+    lane_multiplier = 1;
+    lane_rotation = 0;
+    ring_read(0, DETECT_DROPS, drops[0]);
+    ring_read(0, PACKETS, reported[0]);
+    first = packet_first.size();
+
+    ring_write(0, WINDOW, 16'd1);
+    data_source = SOURCE_CASE;
+    case_periodic = 1'b0;
+    case_start = case_start_at(3);
+    $display("bench: interframe case starts at instant %0d", case_start);
+    wait_sample(case_start + case_length);
+    wait_reports(first, 20.0);
+
+    // Clear the request, which closes the window at once unless a collection is open
+    ring_write(0, WINDOW, 16'd0);
+    wait_ns(2000.0);
+    ring_read(0, WINDOW, value);
+    ring_read(0, DETECT_DROPS, drops[1]);
+    ring_read(0, PACKETS, reported[1]);
+    $display("bench: interframe: WINDOW %04h, DETECT_DROPS %0d to %0d, PACKETS %0d to %0d", value, drops[0], drops[1],
+             reported[0], reported[1]);
+
+    check_reports_in_order("interframe", first);
+    if (value[1])
+      fail($sformatf("interframe: WINDOW reads %04h 2 us after the request was cleared, so a collection is open",
+                     value));
+    if (drops[1] != drops[0])
+      fail($sformatf("interframe: DETECT_DROPS went from %0d to %0d", drops[0], drops[1]));
+    if (reported[1] != reported[0] + 16'(expected_packets))
+      fail($sformatf("interframe: PACKETS went from %0d to %0d, expected %0d more", reported[0], reported[1],
+                     expected_packets));
   endtask
 
 
@@ -3503,7 +3619,7 @@ module peacock_bae_tb;
 
     case (test_name)
       "workload":     timeout_us = 420.0;
-      "packets":      timeout_us = 700.0;
+      "packets":      timeout_us = 1000.0;
       "realign":      timeout_us = 300.0;
       "window":       timeout_us = 300.0;
       default:        timeout_us = 200.0;
