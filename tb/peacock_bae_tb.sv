@@ -1693,6 +1693,45 @@ module peacock_bae_tb;
                      expected_packets));
   endtask
 
+  // Packets that end in one channel sample: slot 0 holds channels 37, 38 and 39, slots 1 to 3 the pairs
+  // 37 and 38, 37 and 39, 38 and 39. PRE_THRESH 500 keeps any detection in the silence after a packet
+  // out of the case. Each slot's reports must leave lower channel first.
+  task automatic tied_ends_pass();
+    int first;
+    logic [15:0] drops [2];
+    logic [15:0] reported [2];
+
+    load_elements({case_dir, "/tied_ends/elements.hex"});
+    load_packets("tied_ends");
+    lane_multiplier = 1;
+    lane_rotation = 0;
+    data_source = SOURCE_ZERO;
+    for (int k = 0; k < LANES; k++)
+      ring_write(k + 1, PRE_THRESH, 16'd500);
+    ring_read(0, DETECT_DROPS, drops[0]);
+    ring_read(0, PACKETS, reported[0]);
+    first = packet_first.size();
+
+    ring_write(0, WINDOW, 16'd1);
+    data_source = SOURCE_CASE;
+    case_periodic = 1'b0;
+    case_start = case_start_at(3);
+    $display("bench: tied-end case starts at instant %0d", case_start);
+    wait_sample(case_start + case_length);
+    wait_reports(first, 20.0);
+    ring_read(0, DETECT_DROPS, drops[1]);
+    ring_read(0, PACKETS, reported[1]);
+    $display("bench: tied-end: DETECT_DROPS %0d to %0d, PACKETS %0d to %0d", drops[0], drops[1], reported[0], reported[1]);
+
+    check_reports_in_order("tied-end", first);
+    if (drops[1] != drops[0])
+      fail($sformatf("tied-end: DETECT_DROPS went from %0d to %0d", drops[0], drops[1]));
+    if (reported[1] != reported[0] + 16'(expected_packets))
+      fail($sformatf("tied-end: PACKETS went from %0d to %0d, expected %0d more", reported[0], reported[1],
+                     expected_packets));
+    ring_write(0, WINDOW, 16'd0);
+  endtask
+
 
   always @(posedge core_clk)
     if (packet_count.size() != last_report_seen) begin
@@ -3436,6 +3475,9 @@ module peacock_bae_tb;
     if (packet_count.size() != 0)
       fail($sformatf("%0d packet reports from a tone", packet_count.size()));
     expect_register(0, DETECT_DROPS, 16'hFFFF, 16'd0);
+
+    // Packets that end in one sample on three and on two channels
+    tied_ends_pass();
   endtask
 
   // Beam 0 samples just written to one delay line: full scale, turning by one step each
@@ -3622,6 +3664,7 @@ module peacock_bae_tb;
       "packets":      timeout_us = 1000.0;
       "realign":      timeout_us = 300.0;
       "window":       timeout_us = 300.0;
+      "retrigger":    timeout_us = 700.0;
       default:        timeout_us = 200.0;
     endcase
     void'($value$plusargs("timeout_us=%f", timeout_us));
