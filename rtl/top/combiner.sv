@@ -171,6 +171,12 @@ module combiner (
   logic              finish;
 
   // Finished packets in order
+  logic              multiframe_start;
+  logic [2:0]        finishing;
+  logic [2:0]        finished;
+  logic [2:0]        ordered;
+  logic              queue_push;
+  logic [1:0]        queue_channel;
   logic [1:0]   finish_queue [3];
   logic [1:0]        finish_count;
   logic [2:0]        report_word;
@@ -728,7 +734,38 @@ module combiner (
     end
   end
 
-  // Queue finished channels in the order they end
+  // Queue the channels that finish in one multiframe at the next multiframe start, lower
+  // channel first. The engine has caught up with the writer long before a packet ends, so a
+  // packet's last sample is read in the multiframe after it is written, and packets that end
+  // in one sample finish in that multiframe in the engine's turn order.
+  assign multiframe_start = cycle_count[7:0] == 8'd0;
+  assign finishing = (engine_state == ENGINE_BIT && finish) ? engine_select : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= 3'd0;
+      ordered  <= 3'd0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        finished[c] <= finishing[c] || (finished[c] && !multiframe_start);
+        ordered[c]  <= (multiframe_start && finished[c]) || (ordered[c] && queue_channel != 2'(c));
+      end
+    end
+  end
+
+  assign queue_push = |ordered;
+
+  always_comb begin
+    if (ordered[0]) begin
+      queue_channel = 2'd0;
+    end else if (ordered[1]) begin
+      queue_channel = 2'd1;
+    end else begin
+      queue_channel = 2'd2;
+    end
+  end
+
+  // Queue the ordered channels
   assign report_channel = finish_queue[0];
   assign report_pop = rec_valid && rec_ready && rec_last;
 
@@ -738,9 +775,9 @@ module combiner (
       report_word  <= 3'd0;
       packets      <= 16'd0;
     end else begin
-      if (engine_state == ENGINE_BIT && finish && !report_pop) begin
+      if (queue_push && !report_pop) begin
         finish_count <= finish_count + 2'd1;
-      end else if (report_pop && !(engine_state == ENGINE_BIT && finish)) begin
+      end else if (report_pop && !queue_push) begin
         finish_count <= finish_count - 2'd1;
       end
       if (report_pop) begin
@@ -757,11 +794,11 @@ module combiner (
       finish_queue[0] <= finish_queue[1];
       finish_queue[1] <= finish_queue[2];
     end
-    if (engine_state == ENGINE_BIT && finish) begin
+    if (queue_push) begin
       if (report_pop) begin
-        finish_queue[finish_count - 2'd1] <= engine_channel;
+        finish_queue[finish_count - 2'd1] <= queue_channel;
       end else begin
-        finish_queue[finish_count] <= engine_channel;
+        finish_queue[finish_count] <= queue_channel;
       end
     end
   end
