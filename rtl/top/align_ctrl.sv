@@ -179,7 +179,11 @@ module align_ctrl (
     logic [1:0] new_code;
 
     assign link_change = (lane_up[k] != lane_up_status[k]);
-    assign align_change = element_slot && (element_present[k] != lane_aligned[k]);
+
+    // Give no event for a change of alignment while the link is down. The alignment loss
+    // that follows a link loss comes a few cycles after lane_up falls, and would replace
+    // the waiting link-down event.
+    assign align_change = element_slot && lane_up[k] && (element_present[k] != lane_aligned[k]);
 
     // A link change wins over an alignment change in the same cycle
     always_comb begin
