@@ -615,8 +615,11 @@ CRC-24 (initial value 0x555555), both as the Bluetooth Core Specification
 defines them for advertising channels. Whitening runs on from the PDU into the
 CRC. The whole second PDU header octet is the payload length. A length above
 37 is cut to 37 and flagged. The record's length field is the payload length
-plus 2. A channel stays busy until the end of its last CRC symbol, and packets
-leave in that order (the lower channel first on a tie).
+plus 2. Packets leave in the order in which their last CRC symbols end, and
+packets whose last CRC symbols end in the same channel sample leave lower
+channel first. The combiner finishes a packet in the multiframe after the one
+that stores that sample and queues its record at the start of the next
+multiframe. The channel stays busy until the record has left.
 
 A record for a channel that is already busy, or that arrives while
 ``WINDOW.request`` is 0, is dropped and counted in ``DETECT_DROPS``.
@@ -951,6 +954,10 @@ up, 2 aligned, 3 alignment lost), [47:32] ``LANE_EVENTS`` after this record,
 [31:0] core cycle count. Status records are sent whether or not the window is
 open. When several events wait, they leave in lane order.
 
+A link loss gives one record, link down, whether or not the lane was aligned.
+The alignment loss that follows it is not reported. When the link returns,
+the lane sends link up and then aligned.
+
 Log stream
 ----------
 
@@ -978,7 +985,8 @@ Collisions and order
    * - a record for a channel that is busy
      - dropped and counted
    * - packets on different channels at once
-     - each is demodulated; reports leave in the order the packets end
+     - each is demodulated. Reports leave in the order the packets end, lower
+       channel first for packets that end in the same channel sample
    * - a capture trigger while capturing (the ``LOG_DELAY`` wait included)
        or reading out
      - ignored and counted in ``LOG_STATUS``; the log in progress is kept
@@ -1036,6 +1044,9 @@ Alignment and window
 * A change of ``lane_up`` and a change of alignment in one cycle give one
   status event, the link event. The record's cycle count is the cycle in which
   the change reached the top.
+* A change of alignment while ``lane_up`` is low gives no status event. A
+  waiting link-down event is therefore replaced only by the link-up event of
+  the same lane.
 
 Ring
 ~~~~

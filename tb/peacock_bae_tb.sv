@@ -1229,8 +1229,8 @@ module peacock_bae_tb;
   task automatic expect_events(input int lane, input int since, input logic down, input logic up);
     if (down && !has_event(lane, 0, since))
       fail($sformatf("no link-down record for lane %0d", lane));
-    if (down && !has_event(lane, 3, since))
-      fail($sformatf("no alignment-lost record for lane %0d", lane));
+    if (down && has_event(lane, 3, since))
+      fail($sformatf("alignment-lost record for lane %0d, whose link loss must give link down alone", lane));
     if (up && !has_event(lane, 1, since))
       fail($sformatf("no link-up record for lane %0d", lane));
     if (up && !has_event(lane, 2, since))
