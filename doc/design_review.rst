@@ -310,6 +310,82 @@ a row covered by bench runs alone is closed by those runs.
        both levels, flat timing of release 1.3, the ECO's realignment
        record with no underflow in any seed). Release 1.2 keeps the count
        as its listed miss (``realign_record``).
+   * - 25
+     - A rearm that moves the release phase earlier strands a lane that lies
+       about 23 ns or more behind the reference (34 ns behind, 64 to 48:
+       ``LANE_STATUS`` 0xFEFF for good, no overflow or underflow). Its held
+       start ages out at 28 entries, and the lane then drops one entry every
+       second cycle, so the next start reaches the head after the release,
+       at every multiframe.
+     - serious (a lane lost until its link restarts)
+     - An unaligned lane drops one entry every core cycle. The start flag of
+       the entry behind the head is fetched with the head, so the drain
+       decides without waiting for a fetch after each move (two registers).
+       The plan derives the drain rate.
+     - ``realign`` (both seeds): rearm from 64 to 48 with one lane 34 ns
+       behind, and from 80 to 48 with a lane 40 ns behind and 5 ns of drift;
+       every lane joins at the next release, no overflow or underflow
+     - Closed at RTL (bench of both levels).
+   * - 26
+     - A read fetch that meets a core reset comes back accepted with data
+       the register never held (0x0000, or 0xBA00 at the top), because the
+       core reset clears the read holder between byte 0, which carries
+       ``accepted``, and bytes 2 and 3.
+     - moderate
+     - The core reset marks the holder empty and keeps its value. Only the
+       ring reset, which also cuts every frame in flight, clears the value.
+     - ``ring``: a core reset half a ring cycle before each byte of a fetch,
+       at the top's node and at slice 0's node
+     - Closed at RTL (bench of both levels).
+   * - 27
+     - The correlators detect the silence after a packet. When the
+       access-address window holds only a few of the packet's last symbols,
+       the ratio test can pass while the preamble window still holds packet
+       symbols. The false collection keeps the channel busy for a cut packet
+       and drops the next packet on that channel (T_IFS later). About half
+       of all packets gave such a detection at the default thresholds.
+     - serious
+     - A detection also needs ``8 * recent_energy >= aa_energy``, with
+       ``recent_energy`` the sum of the newest 8 access-address symbols'
+       magnitudes. Soft values after a packet round to 0, and inside a packet
+       the newest 8 symbols hold about a quarter of the energy (never less
+       than 1/4.36 of it in the model's trials).
+     - ``packets`` (interframe pass: two packets on each channel, 150 us
+       apart); the model's test of the same input; every earlier case
+       detects as before
+     - Closed at RTL (bench of both levels, model tests).
+   * - 28
+     - Packets that end in the same channel sample were reported in
+       round-robin service order (38, 39, 37), not lower channel first.
+     - minor
+     - A finished channel sets a flag, and at the next multiframe start the
+       flags are queued lower channel first. A report leaves up to one
+       multiframe later than before.
+     - ``retrigger`` (tied-end pass: three channels and each pair ending in
+       one sample)
+     - Closed at RTL (bench of both levels).
+   * - 29
+     - A waiting link-down status record was replaced by the alignment-lost
+       record that reaches the top 4 to 12 cycles later, so the chip could
+       miss that a link had to restart.
+     - serious
+     - A change of alignment while ``lane_up`` is low gives no event. A link
+       loss gives one record, link down, and the interface says so.
+     - ``resets`` (all eight rx resets together, at each cycle of an element
+       slot); ``closeddrop`` (one link lost while a packet record waits
+       behind a low ``rpt_ready``); every link restart in the bench expects
+       link down and no alignment-lost record
+     - Closed at RTL (bench of both levels).
+   * - 30
+     - ``make signoff`` ran the project's figures with their failures
+       ignored, so a missed flat timing, clock, Gray, utilization, channel or
+       SLVT figure left it passing.
+     - serious
+     - ``make signoff`` fails on any failed figure that signoff/pending does
+       not list, and on a figure that could not be measured.
+     - ``make figures-gate-fault`` (a missed skew, an unfinished log and an
+       unmeasured figure fail, the listed utilization passes)
+     - Closed.
 
 Known weaknesses outside the table
 ----------------------------------
