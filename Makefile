@@ -61,7 +61,7 @@ inputs.peacock_bae.synth := rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv constrai
 inputs.lane_slice.floorplan := $(common_flow) flow/lane_slice/floorplan.tcl flow/lane_slice/pins.tcl flow/lane_slice/pdn.tcl
 inputs.peacock_bae.floorplan := $(common_flow) flow/peacock_bae/floorplan.tcl flow/peacock_bae/footprint.tcl flow/peacock_bae/pdn.tcl \
 	flow/peacock_bae/fastroute.tcl
-inputs.lane_slice.place := flow/lane_slice/scan_chains.tcl
+inputs.lane_slice.place := flow/lane_slice/scan_chains.tcl flow/lane_slice/resize.tcl
 inputs.lane_slice.cts := flow/lane_slice/clock.tcl
 inputs.peacock_bae.place := flow/peacock_bae/lift.tcl flow/peacock_bae/scan_chains.tcl
 inputs.peacock_bae.cts := flow/peacock_bae/clock_tree.tcl flow/peacock_bae/clock.tcl flow/peacock_bae/balance_taps.tcl \

@@ -46,7 +46,7 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_chains.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply.tcl
 
 # Clock tree
