@@ -415,10 +415,21 @@ These are not review findings, but the final databases and the testbench carry t
   the same sample, so the log skips one instant on all of them (seen by the
   ECO's rearm cases at offsets 2 to 6). The interface states it, and the
   RTL keeps it.
-* The ECO's testbench runs 40.8 s in all on an idle machine (47 s in a
-  sign-off run beside a flow run), over the 40 s that sign-off asks for,
-  because the realign runs rearm at eight offsets each. Sign-off notes it,
-  and the gate-level and mutant runs take longer.
+* The testbench's twelve runs take 92 s in all in sign-off's bench check,
+  over the 40 s that sign-off asks for. The interframe pass of the packets
+  run and the tied-end pass of the retrigger run simulate about 420 us
+  each, and the realign runs rearm at eight offsets each. Sign-off notes
+  it, and the gate-level and mutant runs take longer.
+* Two parts of the tests of rows 28 and 29 were not seen to fail on release
+  1.3's RTL: the pair of channels 38 and 39 of the tied-end pass left in the
+  right order there by chance of the service order, and the joint rx reset
+  of the resets run passes there at sign-off's clock period (0.976562 ns),
+  while it fails at the bench's own 0.9765625 ns. The closeddrop check of
+  row 29 fails on release 1.3's RTL at both.
+* A lane 44 ns behind the reference at ``RELEASE_DELAY`` 48, rearmed to 49
+  to 51, counts one underflow, because its buffer is empty at the first
+  release of the new phase. Release 1.3's RTL does the same. It was found
+  by a sweep of rearm cases on RTL and not traced further.
 
 Surviving mutants
 -----------------

@@ -1,0 +1,110 @@
+Port faults mended and both levels built again
+==============================================
+
+Five faults were seen at the top's ports on release 1.3's RTL. Their causes
+lie in the elastic buffer, the ring node, the correlators' detection rule,
+the combiner's finish order and the alignment control's status events. The
+mends change the RTL of both levels, so run release_6 lays out both levels
+again from an empty build folder and signs them off with the corrected
+``make signoff``, which now also fails on a failed project figure.
+
+Faults and tests
+----------------
+
+Each fault has a test in the project's testbench, folded into an existing
+run (the bench holds the twelve runs that sign-off allows). The tests were
+written from the interface, and each was run on release 1.3's RTL with the
+new testbench (``signoff run --only design,bench`` on a copy of the
+checkout with ``rtl/`` of commit a8a2253). Eight runs fail there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and check
+     - Release 1.3 RTL
+   * - Late lane stranded by a rearm to an earlier phase
+     - ``realign`` (both seeds): one lane 34 ns behind, 64 to 48; one lane
+       40 ns behind with 5 ns of drift, 80 to 48
+     - ``lane 4 34.0 ns behind with 0.0 ns of drift, rearm from
+       RELEASE_DELAY 64 to 48: lane 4 left alignment at cycle 157315 and did
+       not join at the next release`` (seed 2: lane 3)
+   * - Fetch cut by a core reset
+     - ``ring``: a core reset half a ring cycle before each byte of a fetch,
+       at hop 0 and hop 1
+     - ``fetch from hop 0 with a core reset half a ring cycle before byte 0:
+       accepted with 0000, ID is bae1``
+   * - Detection in the silence after a packet
+     - ``packets``, interframe pass: two packets on each channel, 150 us
+       apart (tests/cases/interframe)
+     - ``interframe: 3 of 6 packet reports, the channel 37 packet from beam 5
+       is missing``
+   * - Order of packets that end in one sample
+     - ``retrigger``, tied-end pass: three channels, then each pair
+       (tests/cases/tied_ends)
+     - ``tied-end: report 0 is channel 38 beam 3, expected the channel 37
+       packet from beam 0``
+   * - Lost link-down record
+     - ``resets`` (all eight rx resets, at each cycle of an element slot),
+       ``closeddrop`` (one link lost behind a waiting packet record),
+       ``errors``; every link loss must give link down and no
+       alignment-lost record
+     - ``alignment-lost record for lane 2, whose link loss must give link
+       down alone`` (resets, closeddrop; errors on lane 7)
+
+Before the bench expected one record per link loss, the link-down checks
+alone failed on release 1.3's RTL in the resets run (no link-down record for
+lanes 5 to 7 in seven of eight reset steps) and in the closeddrop run. On
+the mended RTL all twelve runs pass at both levels (bench 24 of 24 items at
+the top, 17 of 17 at the slice).
+
+The pair 38 and 39 of the tied-end pass left in the right order on release
+1.3's RTL by chance of the service order, so that pair alone was not seen to
+fail. The joint rx reset of the resets run passes on release 1.3's RTL at
+sign-off's clock period (0.976562 ns) in all eight steps and fails at the
+bench's own 0.9765625 ns; the closeddrop check fails at both.
+
+The new passes cost simulated time. The twelve runs take 92 s in all in
+sign-off's bench check, over the 40 s that sign-off asks for (56 to 65 s
+before the new passes, on the same loaded machine), and gate-level and
+mutant runs repeat them.
+
+Mends
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Added logic
+   * - ``elastic_buffer``
+     - An unaligned lane drops one entry a core cycle. The start flag of the
+       entry behind the head is fetched with the head, so the drain does
+       not wait for a fetch after each move.
+     - two registers, a 1-bit 32-to-1 select
+   * - ``ring_node``
+     - The core reset marks the read holder empty and keeps its value. The
+       ring reset clears the value.
+     - none
+   * - ``corr_phase``, ``corr``, ``corr_threshold``
+     - A detection also needs ``8 * recent_energy >= aa_energy``, with
+       ``recent_energy`` the magnitude sum of the newest 8 access-address
+       symbols.
+     - a 14-bit comparator per correlator, in the threshold's first stage
+   * - ``combiner``
+     - A finished channel sets a flag. At the next multiframe start the
+       flags are queued lower channel first.
+     - six registers, a 3-way priority pick
+   * - ``align_ctrl``
+     - A change of alignment while ``lane_up`` is low gives no event.
+     - one gate input per lane
+
+The reference model takes the same detection rule. Over 200 noise seeds at
+each element amplitude from 300 to 2000 (1,200 packets each, default
+registers), the old rule gave 3 to 493 records from the silence after a
+packet and lost 2 to 286 packets; the new rule gave none and lost none.
+Inside a packet the newest 8 symbols hold at least 1/4.36 of the
+access-address energy over every detection of those trials, against the
+rule's 1/8. The earlier cases (packets, packets_split, tone) come out of the
+generators unchanged.

@@ -14,65 +14,66 @@ eleven SRAMs.
 
 ![Routed top](runs/peacock_bae_route.png)
 
+## State of this commit
+
+The sources at this commit mend five faults that were seen at the top's
+ports on release 1.3, and `make signoff` now fails on any failed project
+figure that signoff/pending does not list. They are not signed off yet.
+Release 1.3 (below) is the last signed-off release.
+
+The mends (run record runs/release_6.rst, design review rows 25 to 30):
+
+* A rearm that moves the release phase earlier no longer strands a lane far
+  behind the reference: an unaligned lane drops one buffer entry a core
+  cycle (elastic buffer).
+* A read fetch that meets a core reset returns the value its request read,
+  or `accepted` clear: the core reset no longer clears the read holder's
+  value (ring node, both levels).
+* The silence after a packet no longer detects: a detection also needs
+  `8 * recent_energy >= aa_energy` (correlators, reference model and
+  interface).
+* Packets that end in the same channel sample leave lower channel first
+  (combiner).
+* A link loss gives one status record, link down, which no later event of
+  that lane replaces before it leaves (alignment control).
+
+Each has a test in the testbench that fails on release 1.3's RTL and passes
+on the mended RTL at both levels (run record, Faults and tests). The
+interface also closes eight gaps and one wrong reset value (``DL_DATA``).
+
+STATE_OF_LAYOUT
+
+The underflow ECO of release 1.3 (eco/, signoff/lane_slice_eco.toml and
+signoff/peacock_bae_eco.toml) is no longer part of the build or CI, because
+its change is in the RTL. Its make file, patches and scripts run at commit
+5f574fc, where `make eco` and `make signoff` build and sign off release 1.2
+and the ECO.
+
 ## Release 1.3
 
-Release 1.3 is release 1.2 with the underflow ECO, declared on the commit
-that records run release_5. Release 1.2 counted a false underflow in every
-slice when the first release after a rearm came one cycle after a read. The
-ECO changes the count on release 1.2's routed slice by two gates and six
-nets, and the top takes the new slice without a change of its own
-(runs/eco_underflow.rst). Release 1.2 stays as built: its RTL, testbench
-and scripts are unchanged, and make still builds and signs it off.
-
-Run release_4 built everything from an empty build folder: release 1.2 at
-commits 798100c (slice) and 309413c (top), the ECO stages at commit
-b92783c. Run release_5 ran `make -k -j4 NUM_CORES=8
+Release 1.3 is release 1.2 with the underflow ECO, declared on commit
+5f574fc, which records run release_5. Release 1.2 counted a false underflow
+in every slice when the first release after a rearm came one cycle after a
+read. The ECO changes the count on release 1.2's routed slice by two gates
+and six nets, and the top takes the new slice without a change of its own
+(runs/eco_underflow.rst). Run release_5 ran `make -k -j4 NUM_CORES=8
 SIGNOFF_RECORD="peacock_bae_eco" signoff views views-eco` at commit 578f204
-on that build folder; every flow and ECO stage was up to date by the digest
-of its inputs, and the run signed off all four configurations:
+on release_4's build folder and signed off all four configurations:
 
-* `lane_slice_eco`: SIGNOFF PASS in 29 checks (lock, frozen, goals and the
-  record compared): 2 cells added, none removed, moved or resized, 6 nets
-  rerouted (the goals were 2, 0, 0, 0 and 6). Setup +0.7 ps at SS and
-  hold +8.4 ps at FF, as in release 1.2.
-* `peacock_bae_eco`: SIGNOFF PASS in 30 checks (figures written to the
-  record): frozen netlist, placement, clock tree, base layers, pins, pin
-  order and outline against eco_final, and no cell added, removed, moved or
-  resized and no net rerouted. Setup +16.6 ps at SS, hold +9.0 ps at FF,
-  DRC 0, IR drop 1.33%, 170.45 mW.
+* `lane_slice_eco`: SIGNOFF PASS in 29 checks: 2 cells added, none removed,
+  moved or resized, 6 nets rerouted. Setup +0.7 ps at SS and hold +8.4 ps
+  at FF, as in release 1.2.
+* `peacock_bae_eco`: SIGNOFF PASS in 30 checks, frozen against eco_final
+  with no cell added, removed, moved or resized. Setup +16.6 ps at SS, hold
+  +9.0 ps at FF, DRC 0, IR drop 1.33%, 170.45 mW.
 * `lane_slice` and `peacock_bae` (release 1.2): SIGNOFF PASS in 28 and 30
-  checks, each compared with the record, with release_3's figures.
+  checks.
 
-The same run wrote the hand-off views of both levels of both releases
-(`make views views-eco`).
-
-The make run's own project checks did not all pass, for reasons in the
-build and not in the design: the ECO's idle power of the top was killed for
-memory beside release 1.2's, release 1.2's idle power of the top was
-stopped by hand (one compile job under make's jobserver), `eco-proof`
-stopped on make's variables and `eco-bench-frozen` built the patched RTL
-through an inherited variable (and so failed, as it must). The Makefile now
-serializes the top's netlist checks, runs Verilator and SymbiYosys outside
-the jobserver and gives the frozen bench its own sources; those four checks
-then ran again by themselves and passed (runs/eco_underflow.rst, Sign-off
-(run release_5)). Every other project check passed inside the make run;
-the layout figures fail only on the top's listed utilization.
-A whole `make signoff` after these fixes was not run.
-
-* Project checks of release 1.3: flat timing in both modes at SS and FF
-  (func setup +0.7 ps at SS, hold +8.4 ps at FF; shift setup +402.2 ps
-  and hold +9.1 ps at worst; the same as release 1.2), scan shift of both
-  levels, the four-state run on the patched RTL, idle power of the slice (11.9%) and of the top (21.053 of
-  149.647 mW, 14.1%), clock insertion and skew (591.5 and 92.3 ps), the
-  Gray buses in all eight placements (unchanged wires, `make eco-wires`),
-  the proof (`make eco-proof`), the patched testbench failing on the
-  frozen RTL (`make eco-bench-frozen`) and the realignment record
-  (runs/realign_underflow.rst: no overflow and no underflow in any of seeds
-  1 to 5, on RTL and on the ECO's netlists).
-* Project checks of release 1.2 in release_5: flat timing (as in
-  release_3), scan shift of both levels, the four-state run, idle power of
-  the slice and of the top (21.047 of 149.641 mW, 14.1%, as in
-  release_3; run again alone).
+Four project checks of that make run failed for reasons in the build (memory
+and make's jobserver) and passed when run again alone; a whole `make
+signoff` after those fixes was not run on release 1.3. Its project checks
+(flat timing, scan shift, four-state, idle power, clock and Gray figures,
+the ECO's proof and realignment record) are in runs/eco_underflow.rst.
 
 ### Release 1.2 as built
 
@@ -192,14 +193,13 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels and on the ECO's slice, lock, design and bench of the ECO's top, the slice flow to placement, early sign-off of both levels and the floorplan check (1,615 s in a local run of `.ci/run` from an empty build folder at commit 45077d0, the top's mutants the last part; CI took 1,805 s at commit ee08da9 with the ECO's checks in one part) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); CI_TIME |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
 | `make lane_slice.timing`, `make peacock_bae.timing` | placed timing at both corners |
 | `make pictures`, `make pictures-routed` | layout pictures of both levels, placed and routed, into runs/ |
-| `make -j4 signoff` | release 1.2 and the underflow ECO: both levels to GDS, the ECO stages, a whole `signoff run` of all four configurations, the project's figures, scan shift, four-state and idle power of both levels of each release, and the ECO's own checks (realignment record, Gray wires, proof, patched testbench on the frozen RTL); `SIGNOFF_RECORD=NAME` writes that configuration's figures to the record |
-| `make eco`, `make views-eco` | the underflow ECO of both levels on release 1.2's databases, and its hand-off views |
+| `make -j4 signoff` | both levels to GDS, a whole `signoff run` of each, the project's figures (area, clock, Gray, flat timing) and checks (scan shift, four-state, idle power, realignment record); it fails unless both levels give SIGNOFF PASS, every check passes and every failed figure is listed in signoff/pending (`figures-gate-fault` must fail); `SIGNOFF_RECORD="lane_slice peacock_bae"` writes the figures to the record |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty by corner (one session each), netlist, SPEF, SDC by mode; run on both final databases |
 | `make figures` | utilization, channels, SLVT share, clock insertion and skew, Gray bus skew, flat timing |
 | `make scan-shift LEVEL=lane_slice` | flushes every scan chain of a level's newest netlist (`scan-shift-fault` must fail) |
