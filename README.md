@@ -126,6 +126,8 @@ off and flat timing missing by 8.7 ps on `rpt_ready`.
 
 ## Targets and results
 
+The table gives release 1.3's figures, which are not those of this
+commit's sources (see State of this commit for what has been run on them).
 Figures are from release 1.3 in run release_5 (its sign-off runs and the
 project checks of that run, some run again alone as its record says), unless
 the run column names another. Release 1.2's figures in release_5 equal
