@@ -108,3 +108,42 @@ Inside a packet the newest 8 symbols hold at least 1/4.36 of the
 access-address energy over every detection of those trials, against the
 rule's 1/8. The earlier cases (packets, packets_split, tone) come out of the
 generators unchanged.
+
+Slice layout
+------------
+
+The slice was built from an empty build folder with 8 threads (``make
+NUM_CORES=8 lane_slice.abstract``). Its first two layouts failed one sign-off
+check each, and each fix went into the flow before the next build. The
+function checks of both levels (lock, design, bench, coverage, mutants of
+the top) ran on the sources alone beside the first build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off of the slice
+     - Cause
+     - Fix
+   * - release_6a
+     - electrical: 7 pins over the slew limit, worst ``_71244_/A`` 0.3626 ns
+       at SS (at most 0.32)
+     - the ``test_mode`` port net, unbuffered because the functional SDC
+       holds it at 0, reached 11 reset-bypass gates across the slice
+     - a port buffer and leaf buffers placed among the loads, as for
+       ``scan_en`` (flow/lane_slice/resize.tcl)
+   * - release_6b
+     - clocks: ``slew/func/TT: 66.627 ps (at most 60),
+       u_uplink.held_sample[10]$_DFF_P_/CLK; 3 of 6939 pins over``
+     - clustering by a 60 um diameter left three uplink flops 38 to 54 um
+       from their leaf buffer
+     - after the tree, each sink farther than 35 um from its leaf buffer
+       moves to the nearest leaf of the same branch (flow/lane_slice
+       clock.tcl); on release_6b's tree it moves those three flops and one
+       correlator flop to leaves 3 to 10 um away
+
+release_6b met timing in sign-off (setup +4.3 ps at SS, hold +7.4 ps at FF,
+func mode), and its lvs, equiv, crossings, electrical, parasitics, slack,
+corners, constrained, sdc and exceptions checks passed. A partial sign-off
+of release_6a (crossings, equiv, clocks, sdc, constrained, exceptions,
+routing, grid, power, ir) passed all ten.
