@@ -486,6 +486,15 @@ listed here (RTL and draw unchanged).
        ring keeps two core-side requests about 140 core cycles apart, so
        ``DL_DATA`` settles to the same value before any read. Core-side
        traces with and without it were the same in five runs.
+   * - top 97 (control)
+     - ``corr_phase.sv``: ``row_valid`` never clears in one correlator of
+       slice 6
+     - Drawn on the mended sources (mutant check of run release_6, which
+       caught 27 of 30 and 17 of 20). Not traced.
+   * - top 98 (control)
+     - ``ddc.sv``: ``beam_taken`` stuck at 1 in the logic of ``hold_i`` in
+       slice 7
+     - Drawn on the mended sources (run release_6). Not traced.
    * - top 18, slice 22 (all)
      - ``reset_sync.sv``: the first stage of the ring reset synchronizer
        stuck at 1
