@@ -64,8 +64,9 @@ below are derived in the plan.
 
 A structure that spans two domains is cleared while either domain's reset is
 low. The exception is the value in a ring node's read holder, which only the
-ring reset clears (the core reset marks the holder empty). Each clock gate is forced open while its domain is in reset, so that
-units behind a closed gate receive their synchronous reset.
+ring reset clears (the core reset marks the holder empty). Each clock gate
+is forced open while its domain is in reset, so that units behind a closed
+gate receive their synchronous reset.
 
 Ports
 -----
@@ -373,8 +374,8 @@ multiframe at the release phase.
   that is not a multiframe start, and holds a multiframe-start sample at the
   head. It drops up to one sample a core cycle. If the buffer reaches 28
   entries while holding, the held sample is dropped too, so the lane always
-  holds its newest multiframe start. At the
-  next release it reads the held sample and becomes aligned.
+  holds its newest multiframe start. At the next release it reads the held
+  sample and becomes aligned.
 * A lane whose link leaves ``DATA``, or whose buffer is empty at a read,
   becomes unaligned at once and sends zero samples. Its read pointer never
   passes the synchronized write pointer.
@@ -416,11 +417,11 @@ sample an element slot, so the sample of the last read slot can be lost.
 Every lane loses the same sample, so the lanes stay on one instant.
 
 Reading the head at offset 1 would need the whole entry at the moved
-pointer in the same cycle, that is a second 32-to-1 selection of 25 bits behind the
-move logic. That path is not built, because the slice's core_clk paths meet
-setup with less than 1 ps to spare at the slow corner. Only the
-multiframe-start flag of the entry behind the head is fetched ahead, for the
-drain of an unaligned lane.
+pointer in the same cycle, that is a second 32-to-1 selection of 25 bits
+behind the move logic. That path is not built, because the slice's core_clk
+paths meet setup with only a few picoseconds to spare at the slow corner.
+Only the multiframe-start flag of the entry behind the head is fetched
+ahead, for the drain of an unaligned lane.
 
 Skew between lanes of up to 40 ns and drift of up to 5 ns are absorbed
 without overflow for every ``RELEASE_DELAY`` in its range (48 to 80).
