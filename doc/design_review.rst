@@ -502,7 +502,7 @@ listed here (RTL and draw unchanged).
        interface specification asks the ring master to wait 4 ``ring_clk``
        cycles after ``ring_rst_n`` rises, and promises nothing for frames
        sent earlier, so no test may depend on that edge.
-   * - slice 12 (all)
+   * - slice 12 (all; 11 in the draw on the mended sources)
      - ``lane_slice.sv``: the window terms of the DDC gate's enable stuck
        at 1, so ``ddc_clk`` runs while the window is closed
      - The DDC's front end (``slot``, ``dump_pending``, the beam registers)
