@@ -584,15 +584,19 @@ utilization at 1:1.5.
        ring of one row pair for pin access adds about 2%, and the rebuilt
        clock tree may add about 1.6% of cells.
      - at most 13,000 um2 (13,882 at the first full pass). Built: 92.3 x
-       138.2 um, 12,758 um2 (slice_route_5).
+       138.2 um, 12,758 um2 (slice_route_5); 93.2 x 139.3 um, 12,985 um2
+       on the mended RTL (release_6c).
    * - ``peacock_bae``
      - Eight slices at that goal and seven 10 um channels make a row of
        about 815 um, the delay-line column adds about 99 um, and the north
        strip keeps the height of the first full pass (68.2 um: a logger
        memory, the 24 um band of bus registers and the halos) over a
-       3.24 um band south of the slices, about 915 x 212 um.
+       3.24 um band south of the slices, about 915 x 212 um. Around the
+       larger slices of the mended RTL the band is one row pair narrower
+       (22.92 um), because at 24 um the die came to 194,279 um2.
      - at most 194,000 um2 (201,026 at the first full pass). Built: about
-       908 x 211 um, 191,740 um2 (eco_final).
+       908 x 211 um, 191,740 um2 (eco_final); 915.5 x 211.1 um, 193,291 um2
+       planned on the mended RTL.
 
 The top's 53% cannot set its outline. The top's cells and SRAMs (6,112 and
 9,831 um2 at the first full pass) at 53% would fill a strip only about 34 um

@@ -1,19 +1,19 @@
 name,figure,value
 lane_slice,bench_beam_set_cycles,256
 lane_slice,bench_lane_sample_cycles,8
-lane_slice,cell_area_um2,7093.37
-lane_slice,core_area_um2,12509.8
-lane_slice,die_area_um2,12757.6
-lane_slice,excepted_endpoints,368
+lane_slice,cell_area_um2,7193.01
+lane_slice,core_area_um2,12735.2
+lane_slice,die_area_um2,12985.2
+lane_slice,excepted_endpoints,372
 lane_slice,exceptions,23
-lane_slice,hold_slack_ns,0.008437
+lane_slice,hold_slack_ns,0.007232
 lane_slice,max_delays_ns,0.8
 lane_slice,period_ns,0.976562
-lane_slice,power_mw,15.6885
-lane_slice,setup_slack_ns,0.000693
-lane_slice,synth_cells,49619
-lane_slice,timed_endpoints,27816
-lane_slice,wire_length_um,222168
+lane_slice,power_mw,15.7165
+lane_slice,setup_slack_ns,0.005657
+lane_slice,synth_cells,50556
+lane_slice,timed_endpoints,27824
+lane_slice,wire_length_um,227833
 lane_slice_eco,bench_beam_set_cycles,256
 lane_slice_eco,bench_lane_sample_cycles,8
 lane_slice_eco,cell_area_um2,7093.56

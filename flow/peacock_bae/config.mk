@@ -50,7 +50,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export TARGET_UTILIZATION = 53
 export SLICE_CHANNEL = 10
 export SRAM_CHANNEL = 16
-export STRIP_BAND = 24
+# One row pair below the first full pass's 24 um, so that the die stays inside
+# its goal around the slices of the mended RTL (93.2 x 139.3 um)
+export STRIP_BAND = 22.92
 export SOUTH_BAND = 3.24
 # Rows stop 5 um from a macro, so that no row is left in a 10 um channel
 export MACRO_ROWS_HALO_X = 5
