@@ -395,3 +395,39 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 7,093.4 / 7,093.6 (slice), 6,398 (top)
+   * - release_6a (in release_6)
+     - lane_slice
+     - mended RTL from an empty build folder, routed; sign-off fails electrical (``test_mode`` slew 0.3626 ns against 0.32 on 7 pins)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - release_6b (in release_6)
+     - lane_slice
+     - ``test_mode`` buffered; sign-off fails clocks (clock pin slew 66.6 ps at TT against 60 on 3 pins)
+     - +4.3
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 
+     - 
+   * - release_6c (in release_6)
+     - lane_slice
+     - far clock sinks moved to a nearer leaf; SIGNOFF PASS (27 checks, figures written to the record)
+     - +5.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 7,193
+   * - release_6 top, first pass (in release_6)
+     - peacock_bae
+     - global route on release_6c's views (flow setup +0.16 ps after the tree and after global routing); die 194,279 um2 against at most 194,000, so stopped in eco_fix and started again with a narrower band
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

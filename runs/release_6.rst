@@ -147,3 +147,54 @@ func mode), and its lvs, equiv, crossings, electrical, parasitics, slack,
 corners, constrained, sdc and exceptions checks passed. A partial sign-off
 of release_6a (crossings, equiv, clocks, sdc, constrained, exceptions,
 routing, grid, power, ir) passed all ten.
+
+Slice sign-off
+--------------
+
+release_6c is the slice built with both fixes, at commit 514781a, inside
+``make -k -j4 NUM_CORES=8 SIGNOFF_RECORD="lane_slice peacock_bae" signoff
+views`` (stage times in s with 8 threads: cts 129, route 1,988, finish 177;
+synthesis, floorplan and placement of release_6b were up to date by
+digest). Its whole sign-off run (6 jobs, beside the top's flow)::
+
+    SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=50556 die_area_um2=12985 core_area_um2=12735 cell_area_um2=7193
+      wire_length_um=2.2783e+05 power_mw=15.716 period_ns=0.97656 setup_slack_ns=0.005657
+      hold_slack_ns=0.007232 timed_endpoints=27824 exceptions=23 excepted_endpoints=372
+    coverage  lines 98.947 % (1034 of 1045), branches 98.309 % (465 of 473)
+    mutants   26 of 30 caught (2 others proved equivalent), control 20 of 20
+    ir        drop/VDD 0.34857 %, drop/VSS 0.46529 % (at most 0.5)
+
+The run wrote the slice's figures to the record (runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.3 (release_5)
+     - release_6c
+   * - cells at synthesis
+     - 50,117
+     - 50,556
+   * - die
+     - 92.3 x 138.2 um, 12,758 um2
+     - 93.2 x 139.3 um, 12,985 um2
+   * - setup (SS) / hold (FF)
+     - +0.7 / +8.4 ps
+     - +5.7 / +7.2 ps
+   * - power (TT)
+     - 15.69 mW
+     - 15.72 mW
+   * - IR drop, worst rail
+     - 0.38%
+     - 0.47%
+
+Top
+---
+
+The slice's outline grew with its cells, and at the first floorplan of the
+top the die came to 915.462 x 212.220 um, 194,279 um2, against the goal of
+at most 194,000 um2. The strip's band of bus registers is now one row pair
+narrower (22.92 um for 24), which gives 915.5 x 211.1 um, 193,291 um2 (the
+strip's utilization is a listed miss far below its target, so the band has
+room). The top's flow then started again from synthesis at commit 5c86ebb.

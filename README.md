@@ -12,7 +12,7 @@ The block has two levels: `lane_slice`, hardened once and placed eight times,
 and `peacock_bae`, the top with the transform, the combiner, the logger and
 eleven SRAMs.
 
-![Routed top](runs/peacock_bae_route.png)
+![Routed top of release 1.3](runs/peacock_bae_route.png)
 
 ## State of this commit
 
@@ -41,7 +41,27 @@ Each has a test in the testbench that fails on release 1.3's RTL and passes
 on the mended RTL at both levels (run record, Faults and tests). The
 interface also closes eight gaps and one wrong reset value (``DL_DATA``).
 
-STATE_OF_LAYOUT
+Run release_6 (runs/release_6.rst) is building both levels again from an
+empty build folder:
+
+* `lane_slice`: SIGNOFF PASS in 27 checks on its third layout (release_6c,
+  commit 514781a), setup +5.7 ps at SS, hold +7.2 ps at FF, 15.72 mW, die
+  93.2 x 139.3 um (12,985 um2 against at most 13,000); coverage 98.9% and
+  98.3%, mutants 26 of 30 and 20 of 20. Its first two layouts failed the
+  slew of the unbuffered `test_mode` net and the clock slew of three flops
+  far from their leaf buffer; both fixes are in the slice flow.
+* `peacock_bae`: not signed off. At its first floorplan around the larger
+  slice the die was 194,279 um2 against at most 194,000, so the strip's
+  band is one row pair narrower; the top's flow then started again from
+  synthesis and had not finished when this commit was made (see the run
+  record for the stage it reached). Before that restart it met setup after
+  the tree (+0.16 ps in the flow) and after global routing (+0.16 ps).
+* Not run on these sources: the top's whole sign-off, a whole `make
+  signoff` (and so the figures gate on real figures), flat timing, the
+  clock and Gray figures, scan shift and idle power of the top, the
+  realignment record on netlists. The function checks of the top (lock,
+  design, bench, coverage 99.1% and 98.5%, mutants 27 of 30 and 17 of 20)
+  passed on the sources alone.
 
 The underflow ECO of release 1.3 (eco/, signoff/lane_slice_eco.toml and
 signoff/peacock_bae_eco.toml) is no longer part of the build or CI, because
@@ -169,22 +189,21 @@ Closed: the specification (doc/plan.rst with the corrected sizes, the outline
 goals, the clock plan and the reset budgets, doc/interface.rst,
 doc/integration.rst for the chip team), the review table
 (doc/design_review.rst, with the run that covers each finding), the
-reference model, the RTL of both levels (frozen at b10bbdd, with the
-delay-line write register after it), the self-checking testbench with the
-reset cases of the requirements (runs/reset_tests.rst), constraints for both
-modes, scan insertion and stitching by placement, both levels signed off
-from an empty build folder (release_3, commit 0c692dd), flat timing of the slices and the top in both modes at SS and FF,
-the designed core_clk H-tree with leaf balancing, the Gray pointer record
-(runs/gray_skew.rst), scan shift of all chains, the hand-off views. For
-release 1.3: the interface's underflow rule, the RTL and testbench patches,
-the proof, the ECO of both levels (SIGNOFF PASS of all four configurations
-in release_5), flat timing of release 1.3 and the ECO's realignment
-record.
+reference model, the RTL of both levels with the five mends of rows 25 to
+29 and their tests, the self-checking testbench with the reset cases of the
+requirements (runs/reset_tests.rst), constraints for both modes, scan
+insertion and stitching by placement, the figures gate of `make signoff`
+(row 30), and the slice of these sources (SIGNOFF PASS, release_6c).
+Release 1.3 (commit 5f574fc) stays signed off at both levels with its
+project checks, as above.
 
-Open (signoff/pending): the top's utilization (both releases) and release
-1.2's realignment underflow count; the weaknesses above. Not run: a whole
-`make signoff` after the build fixes of run release_5 (its sign-off runs
-passed; four project checks ran again by themselves after the fixes).
+Open: the top of these sources (flow, sign-off, hand-off views), a whole
+`make signoff` on them with every project check and figure, and so the
+release that follows 1.3. Listed in signoff/pending: the top's utilization
+(21.7% in release 1.3) and release 1.2's realignment underflow count. The
+weaknesses are listed above and in the design review (Known weaknesses
+outside the table, Surviving mutants); the testbench's twelve runs take
+92 s, over sign-off's 40 s.
 
 ## Using it
 
@@ -195,7 +214,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); CI_TIME |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); not run locally at this commit (CI took 1,609 s at commit 5f574fc with the ECO's checks; the bench is now longer, 92 s against 56 to 65 s) |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
