@@ -165,7 +165,13 @@ digest). Its whole sign-off run (6 jobs, beside the top's flow)::
     mutants   26 of 30 caught (2 others proved equivalent), control 20 of 20
     ir        drop/VDD 0.34857 %, drop/VSS 0.46529 % (at most 0.5)
 
-The run wrote the slice's figures to the record (runs/signoff.csv).
+The run wrote the slice's figures to the record (runs/signoff.csv). Run
+alone afterwards on release_6c: ``make scan-shift LEVEL=lane_slice`` (PASS,
+92 s), ``make four-state`` (PASS, RTL), ``make idle-power
+LEVEL=lane_slice`` (1.980 of 16.607 mW, 11.9%, PASS). ``make ci-flow`` in a
+fresh clone with an empty build folder passed its slice part, both early
+sign-off runs and both floorplan checks (top strip 19.6% at the
+floorplan, the listed miss).
 
 .. list-table::
    :header-rows: 1

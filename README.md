@@ -56,6 +56,11 @@ empty build folder:
   synthesis and had not finished when this commit was made (see the run
   record for the stage it reached). Before that restart it met setup after
   the tree (+0.16 ps in the flow) and after global routing (+0.16 ps).
+* Run alone on these sources: the slice's scan shift (PASS), the
+  four-state run of the RTL (PASS), the slice's idle power (1.980 of
+  16.607 mW, 11.9%, PASS), and the CI flow part in a fresh clone (the
+  slice to placement, early sign-off of both levels, both floorplan checks
+  and the planted-fault check pass).
 * Not run on these sources: the top's whole sign-off, a whole `make
   signoff` (and so the figures gate on real figures), flat timing, the
   clock and Gray figures, scan shift and idle power of the top, the
