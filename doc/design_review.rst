@@ -491,8 +491,8 @@ listed here (RTL and draw unchanged).
        slice 6
      - Drawn on the mended sources (mutant check of run release_6, which
        caught 27 of 30 and 17 of 20). From reading the code: the clear
-       resets ``beat`` to 0 and empties the history, so the extra row in the
-       cycle after a clear has ``row_first`` set and writes zero sums, and
+       resets ``beat`` to 0, so the extra row in the cycle after a clear has
+       ``row_first`` set and writes the sums of a stale row, and
        ``row_last`` is low, so no ``done`` follows. The first real row after
        the next shift has ``row_first`` set again and overwrites the sums,
        which are read only with ``done``. No output should change. Not
