@@ -490,13 +490,13 @@ listed here (RTL and draw unchanged).
      - ``corr_phase.sv``: ``row_valid`` never clears in one correlator of
        slice 6
      - Drawn on the mended sources (mutant check of run release_6, which
-       caught 27 of 30 and 17 of 20). From reading the code: the clear
-       resets ``beat`` to 0, so the extra row in the cycle after a clear has
-       ``row_first`` set and writes the sums of a stale row, and
-       ``row_last`` is low, so no ``done`` follows. The first real row after
-       the next shift has ``row_first`` set again and overwrites the sums,
-       which are read only with ``done``. No output should change. Not
-       simulated, and the check's proof did not finish.
+       caught 27 of 30 and 17 of 20). From reading the code: when the
+       clear finds the correlator idle (``beat`` 0), the extra row in the
+       cycle after it has ``row_first`` set and ``row_last`` low, so it
+       writes a stale row's sums and no ``done`` follows, and the first real
+       row after the next shift overwrites those sums before they are read.
+       A clear during a beat was not analysed. Not simulated, and the
+       check's proof did not finish.
    * - top 98 (control)
      - ``ddc.sv``: ``beam_taken`` stuck at 1 in the logic of ``hold_i`` in
        slice 7
