@@ -441,7 +441,7 @@ stimulus within the specification was found that shows a difference at the
 block's ports, ring registers or streams, so they stay as survivors and are
 listed here (RTL and draw unchanged). The mutant checks on the mended sources (run
 release_6) drew the same survivors at the top (3, 18, 25, 97, 98, 111) and
-at the slice (11, which was 12, and 21, 22, 25), and caught top 93; the
+at the slice (11, which was 12, and 21, 22, 25), and top 93 is not among them; the
 analyses below were made on release 1.2's RTL and were not repeated on the
 mended RTL.
 
