@@ -14,9 +14,11 @@ release_3 and release_4 from an empty build folder, and signed off again
 in release_5), as their run records
 give it, unless a row names an earlier run. Release 1.3 changes only the
 count of row 24, by the underflow ECO of run release_4, signed off at both
-levels in run release_5. A row is closed when its test or run passes, and a listed miss
-when its figure and cause stand in sign-off's pending list. No row is
-open. Bench runs are named by
+levels in run release_5. Rows 25 to 29 are mended in the RTL after release
+1.3 and closed at RTL by the bench of both levels; the slice of the mended
+RTL is signed off (release_6c) and the top's new layout is not finished. A
+row is closed when its test or run passes, and a listed miss when its
+figure and cause stand in sign-off's pending list. No row is open. Bench runs are named by
 their ``+test`` plusarg. Every one of them runs in the bench check of both
 levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
 on eco_final (29 checks), and again in runs release_2 and release_3 (28
