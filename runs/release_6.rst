@@ -204,3 +204,21 @@ at most 194,000 um2. The strip's band of bus registers is now one row pair
 narrower (22.92 um for 24), which gives 915.5 x 211.1 um, 193,291 um2 (the
 strip's utilization is a listed miss far below its target, so the band has
 room). The top's flow then started again from synthesis at commit 5c86ebb.
+
+The second pass ran with 8 threads (``make NUM_CORES=8
+peacock_bae.eco_final``): synthesis 207 s, floorplan 73 s (die 915.462 x
+211.140 um), placement 309 s, clock tree 589 s, global routing 317 s with no
+overflow and the flow's setup repair ending at +0.088 ps (hold +15.0 ps with
+the flow's margin). Its eco_fix round was stopped a few minutes in, because
+it could not end before this record was committed, and its cores were given
+to a local CI run. The stages through global routing keep their digests in
+the build folder.
+
+Not run
+-------
+
+The top's ECO rounds (eco_fix, eco_post, eco_final), the top's sign-off,
+the hand-off views, and a whole ``make signoff`` with its figures gate,
+flat timing, clock and Gray figures, the top's scan shift and idle power
+and the realignment record on netlists. Release 1.3 (commit 5f574fc)
+remains the last release signed off at both levels.

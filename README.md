@@ -53,8 +53,8 @@ empty build folder:
 * `peacock_bae`: not signed off. At its first floorplan around the larger
   slice the die was 194,279 um2 against at most 194,000, so the strip's
   band is one row pair narrower; the top's flow then started again from
-  synthesis and had not finished when this commit was made (see the run
-  record for the stage it reached). Before that restart it met setup after
+  synthesis and reached global routing with no overflow and the flow's
+  setup at +0.09 ps; its ECO rounds and sign-off were not run. Before that restart it met setup after
   the tree (+0.16 ps in the flow) and after global routing (+0.16 ps).
 * Run alone on these sources: the slice's scan shift (PASS), the
   four-state run of the RTL (PASS), the slice's idle power (1.980 of
