@@ -60,7 +60,8 @@ empty build folder:
   four-state run of the RTL (PASS), the slice's idle power (1.980 of
   16.607 mW, 11.9%, PASS), and the CI flow part in a fresh clone (the
   slice to placement, early sign-off of both levels, both floorplan checks
-  and the planted-fault check pass).
+  and the planted-fault check pass), and a local run of `.ci/run` from an
+  empty build folder (all three parts passed in 1,241 s).
 * Not run on these sources: the top's whole sign-off, a whole `make
   signoff` (and so the figures gate on real figures), flat timing, the
   clock and Gray figures, scan shift and idle power of the top, the
@@ -219,7 +220,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); not run locally at this commit (CI took 1,609 s at commit 5f574fc with the ECO's checks; the bench is now longer, 92 s against 56 to 65 s) |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); 1,241 s in a local run of `.ci/run` from an empty build folder at commit acc14fd (flow part 840 s, slice 942 s, top 1,241 s), just over the 20-minute aim |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
