@@ -34,15 +34,15 @@ The mends (run record runs/release_6.rst, design review rows 25 to 30):
   interface).
 * Packets that end in the same channel sample leave lower channel first
   (combiner).
-* A link loss gives one status record, link down, which no later event of
-  that lane replaces before it leaves (alignment control).
+* A link loss gives one status record, link down, which the lane's later
+  alignment loss no longer replaces before it leaves (alignment control).
 
 Each has a test in the testbench that fails on release 1.3's RTL and passes
 on the mended RTL at both levels (run record, Faults and tests). The
 interface also closes eight gaps and one wrong reset value (``DL_DATA``).
 
-Run release_6 (runs/release_6.rst) is building both levels again from an
-empty build folder:
+Run release_6 (runs/release_6.rst) began to build both levels again from
+an empty build folder:
 
 * `lane_slice`: SIGNOFF PASS in 27 checks on its third layout (release_6c,
   commit 514781a), setup +5.7 ps at SS, hold +7.2 ps at FF, 15.72 mW, die
@@ -50,12 +50,12 @@ empty build folder:
   98.3%, mutants 26 of 30 and 20 of 20. Its first two layouts failed the
   slew of the unbuffered `test_mode` net and the clock slew of three flops
   far from their leaf buffer; both fixes are in the slice flow.
-* `peacock_bae`: not signed off. At its first floorplan around the larger
-  slice the die was 194,279 um2 against at most 194,000, so the strip's
-  band is one row pair narrower; the top's flow then started again from
-  synthesis and reached global routing with no overflow and the flow's
-  setup at +0.09 ps; its ECO rounds and sign-off were not run. Before that restart it met setup after
-  the tree (+0.16 ps in the flow) and after global routing (+0.16 ps).
+* `peacock_bae`: not signed off. Its first pass on the new slice met
+  setup in the flow after the tree and after global routing (+0.16 ps),
+  but the die came to 194,279 um2 against at most 194,000. With the
+  strip's band one row pair narrower (die 193,291 um2) the flow started
+  again from synthesis and reached global routing with no overflow and
+  the flow's setup at +0.09 ps. Its ECO rounds and sign-off were not run.
 * Run alone on these sources: the slice's scan shift (PASS), the
   four-state run of the RTL (PASS), the slice's idle power (1.980 of
   16.607 mW, 11.9%, PASS), and the CI flow part in a fresh clone (the
