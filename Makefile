@@ -281,7 +281,7 @@ peacock_bae.eco_fix: peacock_bae.grt
 # Clock and timing ECO on the routed top: the closing ECO's final database
 # is copied into the variant "eco_post", extracted by extract.tcl, repaired
 # on those parasitics and rerouted where cells changed by eco_post.tcl
-digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/extract.tcl)
+digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/extract.tcl)
 .PHONY: peacock_bae.eco_post
 peacock_bae.eco_post: peacock_bae.eco_fix
 	$(call run_stage,peacock_bae,eco_post,$(digest.peacock_bae.eco_post),$(post_results)/6_final.gds,\
@@ -297,7 +297,7 @@ peacock_bae.eco_post: peacock_bae.eco_fix
 # Last timing round on the routed top, after the clock round: the same
 # steps without the clock changes, in the variant "eco_final"
 final_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_final
-digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/extract.tcl \
+digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/extract.tcl \
 	constraints/peacock_bae.budget.sdc)
 .PHONY: peacock_bae.eco_final
 peacock_bae.eco_final: peacock_bae.eco_post

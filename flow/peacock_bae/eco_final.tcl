@@ -1,6 +1,7 @@
 # Peacock-BAE last timing round on the routed top
 
 source $::env(LEVEL_DIR)/eco_lib.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -222,8 +223,7 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
 global_route -end_incremental -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5
+eco_detailed_route $::env(REPORTS_DIR)/eco_final_drc.rpt 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 

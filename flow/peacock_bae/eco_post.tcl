@@ -1,6 +1,7 @@
 # Peacock-BAE clock and timing ECO on the routed top
 
 source $::env(LEVEL_DIR)/eco_lib.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 set ::eco_prefix post_
 
 # Bring early clock leaves into the window of all core_clk flops. On the
@@ -74,6 +75,101 @@ proc post_balance_leaves {clock low high step cell} {
 }
 set ::post_leaf_count 0
 
+# Lift clock leaves that arrive after the window. The clock-reach step of the
+# tree (eco_lib.tcl) feeds a far group of a leaf through a chain of buffers
+# from the leaf's driver. On the routed top of run release_6, the groups of
+# region 7 that lie in the strip, about 135 um from their leaf driver behind
+# three such buffers, arrived at 594.6 to 600.0 ps, against the insertion
+# limit of 595 ps. For each leaf whose latest flop arrives after high, the
+# first buffer of the single-load chain that ends at the leaf takes its input
+# from the net ahead of the buffer that drove it, which saves that buffer's
+# stage (33 ps on the latest chain). The chains are all found before any
+# input moves. Only a buffer of the local tree is
+# skipped, never a trunk or tap net. The two nets of each move are noted in
+# ::post_rewired for rerouting.
+proc post_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc post_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc post_lift_late_leaves {clock high} {
+  set block [ord::get_db_block]
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [clock_port_of $clk] ne $clock} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival > $high} {
+      set name [[$clk getNet] getName]
+      if {![dict exists $late $name] || [dict get $late $name] < $arrival} {
+        dict set late $name $arrival
+      }
+    }
+  }
+  set heads {}
+  dict for {name arrival} $late {
+    # Up the chain of single-load buffers to its first buffer
+    set net [$block findNet $name]
+    set head ""
+    while {1} {
+      set driver [post_net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set head [$driver getInst]
+      set net [[$head findITerm A] getNet]
+      if {[post_net_loads $net] != 1} {
+        break
+      }
+    }
+    if {$head eq "" || [dict exists $heads [$head getName]]} {
+      continue
+    }
+    # $net is the branch net that feeds the head; its driver is skipped
+    set branch_driver [post_net_driver $net]
+    if {$branch_driver eq "" || [eco_trunk_net $net] ||
+        ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+      utl::warn FLW 85 [format "eco: leaf %s at %.1f ps has no local buffer to skip" $name $arrival]
+      continue
+    }
+    set up [[[$branch_driver getInst] findITerm A] getNet]
+    if {[eco_trunk_net $up]} {
+      utl::warn FLW 85 [format "eco: leaf %s at %.1f ps would join the trunk net %s" $name $arrival [$up getName]]
+      continue
+    }
+    dict set heads [$head getName] [list $up $net]
+    utl::info FLW 86 [format "eco: leaf %s at %.1f ps: %s to be fed from %s, ahead of %s" \
+      $name $arrival [$head getName] [$up getName] [[$branch_driver getInst] getName]]
+  }
+  # Every chain is found on the tree as built before any input moves
+  dict for {name nets} $heads {
+    lassign $nets up net
+    set pin [[$block findInst $name] findITerm A]
+    $pin disconnect
+    $pin connect $up
+    lappend ::post_rewired [$net getName] [$up getName]
+  }
+  utl::info FLW 87 "eco: [dict size $heads] clock chains lifted past one buffer"
+}
+set ::post_rewired {}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -97,11 +193,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Bring the early clock leaves into a window of 100 ps below the latest
-# core_clk flop, less 8 ps, and keep every leaf under the insertion limit
-# less 5 ps. The slices' flops lie inside that window.
+# Bring every core_clk leaf into the window that the insertion limit
+# (595 ps) and the skew limit (100 ps) leave, with 5 ps and 8 ps to spare:
+# late leaves are lifted, early ones delayed. The window is fixed, not taken
+# from the latest top flop, because the slices' flops (549 to 588 ps on the
+# routed top of run release_6) lie in it too and may be the latest.
 remove_fillers
 global_route -start_incremental
+post_lift_late_leaves core_clk 590.0
 set latest 0.0
 foreach inst [$block getInsts] {
   set clk [$inst findITerm CLK]
@@ -110,8 +209,8 @@ foreach inst [$block getInsts] {
     set latest [expr {max($latest, [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise])}]
   }
 }
-utl::info FLW 78 [format "eco: latest core_clk flop at %.1f ps" $latest]
-post_balance_leaves core_clk [expr {$latest - 100.0 + 8.0}] 590.0 18.0 BUFx16f_ASAP7_75t_L
+utl::info FLW 78 [format "eco: latest core_clk flop of the top at %.1f ps after the lift" $latest]
+post_balance_leaves core_clk [expr {595.0 - 100.0 + 8.0}] 590.0 18.0 BUFx16f_ASAP7_75t_L
 
 # Stop if a delay buffer landed away from the leaf it serves
 foreach inst [$block getInsts] {
@@ -169,6 +268,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $::post_rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -178,8 +283,7 @@ utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for reroutin
 
 # Route the changed nets again
 global_route -end_incremental -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_post_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5
+eco_detailed_route $::env(REPORTS_DIR)/eco_post_drc.rpt 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 
