@@ -281,7 +281,7 @@ peacock_bae.eco_fix: peacock_bae.grt
 # Clock and timing ECO on the routed top: the closing ECO's final database
 # is copied into the variant "eco_post", extracted by extract.tcl, repaired
 # on those parasitics and rerouted where cells changed by eco_post.tcl
-digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/extract.tcl)
+digest.peacock_bae.eco_post := $(call digest,$(digest.peacock_bae.eco_fix),flow/peacock_bae/eco_post.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/eco_reroute.tcl flow/peacock_bae/extract.tcl)
 .PHONY: peacock_bae.eco_post
 peacock_bae.eco_post: peacock_bae.eco_fix
 	$(call run_stage,peacock_bae,eco_post,$(digest.peacock_bae.eco_post),$(post_results)/6_final.gds,\
@@ -289,15 +289,29 @@ peacock_bae.eco_post: peacock_bae.eco_fix
 	  cp $(fix_results)/6_final.odb $(post_results)/6_eco_start.odb && \
 	  cp $(fix_results)/6_final.sdc $(post_results)/6_eco_start.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/extract.tcl RUN_LOG_NAME_STEM=6_extract && \
-	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post && \
+	  { $(call orfs,peacock_bae) FLOW_VARIANT=eco_post run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post || \
+	    $(call eco_reroute,eco_post,$(post_results)); } && \
 	  cp $(post_results)/6_eco_start.sdc $(post_results)/6_1_fill.sdc && \
 	  cp $(post_results)/6_eco_start.sdc $(post_results)/6_final.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_post $(finish_args.peacock_bae) do-6_report do-gds)
 
+# Detailed routing of an ECO round in a new session, when the round's
+# session stopped at a pin without an access point and wrote its database
+# for a retry (flow/peacock_bae/eco_route.tcl); at most four new sessions.
+# Arguments: variant, results folder.
+define eco_reroute
+	( ok=0; for try in 1 2 3 4; do \
+	  [ -f $(2)/6_eco_retry.odb ] || break; \
+	  mv $(2)/6_eco_retry.odb $(2)/6_eco_retry_in.odb; \
+	  if $(call orfs,peacock_bae) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_reroute.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_reroute_$$try; then ok=1; break; fi; \
+	done; [ $$ok = 1 ] )
+endef
+
 # Last timing round on the routed top, after the clock round: the same
 # steps without the clock changes, in the variant "eco_final"
 final_results := $(BUILD)/peacock_bae/results/asap7/peacock_bae/eco_final
-digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/extract.tcl \
+digest.peacock_bae.eco_final := $(call digest,$(digest.peacock_bae.eco_post),flow/peacock_bae/eco_final.tcl flow/peacock_bae/eco_lib.tcl flow/peacock_bae/eco_route.tcl flow/peacock_bae/eco_reroute.tcl flow/peacock_bae/extract.tcl \
 	constraints/peacock_bae.budget.sdc)
 .PHONY: peacock_bae.eco_final
 peacock_bae.eco_final: peacock_bae.eco_post
@@ -306,7 +320,8 @@ peacock_bae.eco_final: peacock_bae.eco_post
 	  cp $(post_results)/6_final.odb $(final_results)/6_eco_start.odb && \
 	  cp $(post_results)/6_final.sdc $(final_results)/6_eco_start.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/extract.tcl RUN_LOG_NAME_STEM=6_extract && \
-	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final && \
+	  { $(call orfs,peacock_bae) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(PROJECT_ROOT)/flow/peacock_bae/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final || \
+	    $(call eco_reroute,eco_final,$(final_results)); } && \
 	  cp $(final_results)/6_eco_start.sdc $(final_results)/6_1_fill.sdc && \
 	  cp $(final_results)/6_eco_start.sdc $(final_results)/6_final.sdc && \
 	  $(call orfs,peacock_bae) FLOW_VARIANT=eco_final $(finish_args.peacock_bae) do-6_report do-gds)

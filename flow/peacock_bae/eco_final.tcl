@@ -223,8 +223,5 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
 global_route -end_incremental -verbose
-eco_detailed_route $::env(REPORTS_DIR)/eco_final_drc.rpt 5
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_detailed_route
+eco_route_finish

@@ -283,8 +283,5 @@ utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for reroutin
 
 # Route the changed nets again
 global_route -end_incremental -verbose
-eco_detailed_route $::env(REPORTS_DIR)/eco_post_drc.rpt 5
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_detailed_route
+eco_route_finish

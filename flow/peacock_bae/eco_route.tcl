@@ -3,10 +3,14 @@
 # The detailed router can stop with DRT-1231 (a pin without an access
 # point) at a pin whose net kept its wires, hemmed in by the wires around it:
 # eco_post stopped so at a scan flop's SE pin, 4.5 minutes into the first
-# pass. After each such stop, the wires of every signal net of that cell and
-# of the cells within one micron of it are taken off (the global route's
-# guides stay), and the router runs again, at most `tries` times in all. Any
-# other error, or the same stop after the last try, ends the stage.
+# pass. After such a stop, the wires of every signal net of that cell and of
+# the cells within one micron of it are taken off (the global route's guides
+# stay), the database is written as 6_eco_retry.odb and the session ends
+# with an error; the make file then routes that database in a new session
+# (eco_reroute.tcl), at most four times. The router does not start afresh
+# within one session: a second try there ended with 339 spacing violations
+# against the rails on nets far from the change, and left a net whose wires
+# reached 1 of its 43 pins. Any other error ends the stage.
 
 proc eco_route_free_cell {inst_name margin} {
   set block [ord::get_db_block]
@@ -47,24 +51,29 @@ proc eco_route_free_cell {inst_name margin} {
   return $freed
 }
 
-proc eco_detailed_route {drc_report tries} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  for {set attempt 1} {$attempt <= $tries} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      utl::info FLW 92 "eco: detailed routing ended on try $attempt"
-      return
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
-    }
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set freed [eco_route_free_cell $inst_name [expr {1 * $dbu}]]
-    utl::warn FLW 93 "eco: try $attempt stopped at $pin without access point; wires of $freed nets at $inst_name taken off"
+proc eco_detailed_route {} {
+  set drc_report $::env(REPORTS_DIR)/$::env(FLOW_VARIANT)_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  utl::error FLW 94 "eco: detailed routing stopped at pins without access point in $tries tries"
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set freed [eco_route_free_cell $inst_name [expr {1 * $dbu}]]
+  write_db $::env(RESULTS_DIR)/6_eco_retry.odb
+  utl::error FLW 93 "eco: routing stopped at $pin without access point; wires of $freed nets at its cell taken off, database written for a new session"
+}
+
+# Fill and write the routed round
+proc eco_route_finish {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
