@@ -167,15 +167,14 @@ foreach inst [$block getInsts] {
 # first: it builds each net's tree from its global route, which a resized
 # cell's new pins no longer meet (RSZ-0074 in a trial with it after setup).
 remove_fillers
+# A new global route of every net first. The guides that the database keeps
+# for a net date from the last round that routed it and need not meet its
+# pins: on run release_6's top the setup repair stopped at its first move
+# with RSZ-0074 on the reset path into slice 7: the route that it built for
+# net14385 (driven by place14386) met 1 of its 43 loads.
+global_route -verbose
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-# Route the nets of the cells that repair_design resized or added before the
-# setup repair builds trees from their global routes: on run release_6's
-# top, repair_timing stopped at its first move with RSZ-0074 on a net whose
-# route from its wires met 1 of its 43 loads (net14385, driven by the
-# placement buffer place14386), as in the trial above.
-global_route -end_incremental -verbose
-global_route -start_incremental
 repair_timing -setup -setup_margin 40 -verbose
 repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
