@@ -163,17 +163,18 @@ foreach inst [$block getInsts] {
 # a combiner path behind a buffer with 77 loads, whose slew also rose from
 # within the limit (the clock round's sign-off passed every slew) to
 # 321.7 ps against 320 ps. Slew and capacitance are therefore repaired on
-# the extracted wires with the margins of the clock round. That repair goes
-# first: it builds each net's tree from its global route, which a resized
-# cell's new pins no longer meet (RSZ-0074 in a trial with it after setup).
+# the extracted wires with the margins of the clock round, ahead of setup.
 remove_fillers
-# A new global route of every net first. The guides that the database keeps
-# for a net date from the last round that routed it and need not meet its
-# pins: on run release_6's top the setup repair stopped at its first move
-# with RSZ-0074 on the reset path into slice 7: the route that it built for
-# net14385 (driven by place14386) met 1 of its 43 loads.
-global_route -verbose
-global_route -start_incremental
+# No incremental global route in this round: the repairs estimate the nets
+# that they change from placement, on top of the extracted wires of the
+# rest. On run release_6's top, the setup repair on the incremental global
+# route stopped at its first move with RSZ-0074 on the reset path into
+# slice 7: the route that the global router built from the wires of
+# net14385 (driven by place14386) met 1 of its 43 loads, and a new global
+# route left every net that has wires as it was. The nets whose wires are
+# taken off below are routed globally before the detailed route.
+estimate_parasitics -placement
+read_extracted
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 40 -verbose
 repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
@@ -228,6 +229,6 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
-global_route -end_incremental -verbose
+global_route -verbose
 eco_detailed_route
 eco_route_finish
