@@ -165,16 +165,47 @@ foreach inst [$block getInsts] {
 # 321.7 ps against 320 ps. Slew and capacitance are therefore repaired on
 # the extracted wires with the margins of the clock round, ahead of setup.
 remove_fillers
-# No incremental global route in this round: the repairs estimate the nets
-# that they change from placement, on top of the extracted wires of the
-# rest. On run release_6's top, the setup repair on the incremental global
-# route stopped at its first move with RSZ-0074 on the reset path into
-# slice 7: the route that the global router built from the wires of
-# net14385 (driven by place14386) met 1 of its 43 loads, and a new global
-# route left every net that has wires as it was. The nets whose wires are
-# taken off below are routed globally before the detailed route.
-estimate_parasitics -placement
-read_extracted
+# The nets of the reset paths into the slices are routed globally afresh
+# before the repairs, which work on those paths against their budgets. On
+# run release_6's top, the setup repair stopped at its first move with
+# RSZ-0074 on the reset path into slice 7: the route that the global
+# router built from the wires of net14385 (driven by place14386) met 1 of
+# its 43 loads. Repairs on placement estimates instead stopped with a
+# segmentation fault at the same move. Each path is followed from the
+# slice's pin back through buffers and inverters; the wires of its nets
+# come off, the global router routes them, and they are rerouted in detail
+# with the round's other changes.
+proc final_reset_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+set reset_nets [final_reset_nets $reset_pins]
+foreach net [dict values $reset_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rewired [$net getName]
+}
+utl::info FLW 88 "eco: wires of [dict size $reset_nets] reset-path nets taken off for a new route"
+global_route -verbose
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 40 -verbose
 repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
@@ -229,6 +260,6 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 77 "eco: wires of [dict size $touched] nets taken off for rerouting"
-global_route -verbose
+global_route -end_incremental -verbose
 eco_detailed_route
 eco_route_finish
