@@ -432,6 +432,22 @@ These are not review findings, but the final databases and the testbench carry t
   to 51, counts one underflow, because its buffer is empty at the first
   release of the new phase. Release 1.3's RTL does the same. It was found
   by a sweep of rearm cases on RTL and not traced further.
+* The clock-reach step feeds far groups of a leaf through chains of up to
+  three buffers. On release_6's top, six such chains of region 7 reached
+  groups in the strip 135 um from their leaf driver and put top flops at
+  594.6 to 600.0 ps, over the 595 ps insertion limit. The clock round
+  (eco_post) lifts any chain that ends after 590 ps past one local buffer;
+  the tree step itself still builds them.
+* The routed top's wires of one net on the reset path into slice 7
+  (``net14385``) gave the global router a route that met 1 of its 43 loads,
+  and the last timing round's setup repair stopped on it (RSZ-0074); with
+  placement estimates in place of the global route, the same repair stopped
+  with a segmentation fault. The cause in those wires was not found. The
+  round routes the reset paths' nets afresh before it repairs.
+* The detailed router stops now and then on a routed top with a pin
+  without access point (DRT-1231). A second try in the same session ended
+  with 339 violations that it could not clear, so the ECO rounds route such
+  a database again in a new session, which routed to 0 violations.
 
 Surviving mutants
 -----------------

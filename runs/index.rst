@@ -431,3 +431,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 
      - 
      - 
+   * - release_6 top, second pass (in release_6)
+     - peacock_bae
+     - strip band 22.92 um (die 193,291 um2); eco_fix, eco_post (six late clock chains lifted; routed again in a new session after DRT-1231), eco_final (reset paths routed afresh); figures-clock insertion 588.8 ps, skew 87.6 ps; SIGNOFF PASS (29 checks, figures written to the record)
+     - +24.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,388.9

@@ -209,16 +209,140 @@ The second pass ran with 8 threads (``make NUM_CORES=8
 peacock_bae.eco_final``): synthesis 207 s, floorplan 73 s (die 915.462 x
 211.140 um), placement 309 s, clock tree 589 s, global routing 317 s with no
 overflow and the flow's setup repair ending at +0.088 ps (hold +15.0 ps with
-the flow's margin). Its eco_fix round was stopped a few minutes in, because
-it could not end before this record was committed, and its cores were given
-to a local CI run. The stages through global routing keep their digests in
-the build folder.
+the flow's margin).
+
+ECO rounds
+----------
+
+The three rounds ran inside ``make -k -j4 NUM_CORES=8 SIGNOFF_RECORD=
+"lane_slice peacock_bae" signoff views``, each started again from its own
+stage after a fix (the stages before it up to date by digest).
+
+eco_fix (stage scripts of commit 77d9bb6, 5,813 s)::
+
+    on the global route: setup -65.98 ps, hold +10.65 ps
+    repair_design: 87 resized, 2,746 buffers in 2,089 nets; 2,197 hold buffers
+    on the global route after the repairs: setup +25.05 ps, hold +20.00 ps
+    detailed route: 14,413 / 1,870 / 971 / 5 / 0 violations
+    on the extracted wires (eco_post's reading): setup +2.72 ps, hold +3.06 ps
+
+``make figures-clock`` on this database failed two figures: core_clk
+insertion 600.0 ps (limit 595 ps) and skew 123.9 ps (limit 100 ps). The top's
+flops arrived at 476.1 to 600.0 ps and the slices' flops at 549.4 to
+588.3 ps (pins 323.6 to 336.1 ps, 225.8 to 252.2 ps inside the slice). The
+six latest leaves were groups of region 7 in the strip, fed by the tree's
+clock-reach step through chains of three BUFx12f buffers from a leaf driver
+135 um away in the delay-line column (``clock_reach_17``: 509.5 ps at the
+leaf driver, then 555.4, 578.3, 599.7 ps).
+
+eco_post, the clock round, needed three fixes before its database was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outcome
+     - Fix
+   * - scripts of 77d9bb6
+     - detailed routing stopped 4.5 minutes in with DRT-1231, a pin without
+       access point (``u_align_ctrl.event_cycle[7][29]$_DFFE_PP_/SE``)
+     - after such a stop, the wires of the nets of that cell and of its
+       neighbours within 1 um come off and the router runs again
+       (flow/peacock_bae/eco_route.tcl)
+   * - 807902c: a second try in the same session
+     - 339 spacing violations and shorts, many against the rails, stuck
+       from the fourth pass to the 64th; eco_final then stopped with
+       RSZ-0074
+     - the retry writes its database and the make file routes it in a new
+       session (flow/peacock_bae/eco_reroute.tcl), at most four times
+   * - fe57e35
+     - kept: the new session routed to 0 violations in four passes
+     - none
+
+On the kept run the clock round lifted the six late chains past one local
+buffer (each chain's first buffer now fed from the net ahead of the buffer
+that drove it; the trial on eco_fix's database put their flops at 537 to
+545 ps) and brought the early leaves into the fixed window of 503 to
+590 ps::
+
+    eco: 6 clock chains lifted past one buffer
+    eco: latest core_clk flop of the top at 570.2 ps after the lift
+    eco: 33 leaves of core_clk before 503.0 ps, 34 delay buffers
+    repair_design: 2 buffers in 4 nets; 95 hold buffers
+    on the extracted wires before routing: setup +16.64 ps, hold +10.09 ps
+    eco: wires of 273 nets taken off for rerouting
+    first session: DRT-1231 at the same pin; 76 nets around it taken off
+    new session: 1,066 / 325 / 330 / 0 violations
+    eco_post: done in 2,755 s
+
+eco_final, the last timing round, read setup -26.81 ps and hold -1.57 ps on
+the extracted wires of eco_post's database, the worst on ``ring_rst_n``
+into slice 7 against its budget. Three trials stopped at the setup repair's
+first move on that reset path:
+
+* scripts of fe57e35 and with a full global route first (ad29285, 68c87ce):
+  RSZ-0074, the route that the global router built from the wires of
+  ``net14385`` (driven by ``place14386``) met 1 of its 43 loads; a full
+  global route routed no net, since every net had wires;
+* repairs on placement estimates without the incremental global route
+  (54ccbe4): a segmentation fault in the setup repair.
+
+The kept round (commit 04cd122) takes the wires off the nets of the reset paths into the
+slices (followed from each slice reset pin back through buffers and
+inverters), routes them globally, and then repairs and reroutes as before::
+
+    eco: wires of 44 reset-path nets taken off for a new route
+    setup repair: 54 resized (7 up, 47 Vt swaps); 45 hold buffers
+    on the extracted wires before routing: setup +40.72 ps, hold +10.00 ps
+    ring_rst_n into slice 7 (max_delay 719.08 ps): 745.89 ps before, 591.56 ps after
+    eco: wires of 239 nets taken off for rerouting
+
+    detailed route: 1,619 / 220 / 211 / 0 violations
+    eco_final: done in 2,209 s
+
+Project figures on eco_final's database, inside the same make run
+(``make figures-clock``, ``figures-gray``, ``figures-area``)::
+
+    top core_clk: 5562 registers, insertion 501.2 to 583.7 ps, skew 82.5 ps
+    slices' core_clk pins 323.8 to 336.6 ps, their flops 549.6 to 588.8 ps
+    PASS core_clk insertion, slices and top 588.8 ps (limit 595 ps)
+    PASS core_clk skew, slices and top 87.6 ps (limit 100 ps)
+    figures-gray: all 72 figures pass, slice alone and in eight placements, SS
+      and FF (largest pointer to synchronizer 123.7 ps, limit 800 ps)
+    PASS slice utilization 56.9%; channels 9.95 um; SLVT 14.6% (slice),
+      6.7% (top), 13.8% (all)
+    FAIL top strip utilization 21.7% (target 53%), the listed miss
+
+Top sign-off
+------------
+
+The whole sign-off of eco_final's database ran inside the same make run
+(12 jobs, after the slice's whole run of the same make, which passed again
+with release_6c's figures)::
+
+    SIGNOFF PASS peacock_bae: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: bench_lane_sample_cycles=8 bench_beam_set_cycles=256 synth_cells=34595
+      die_area_um2=1.9329e+05 core_area_um2=1.9208e+05 cell_area_um2=6388.9
+      wire_length_um=6.3543e+05 power_mw=170.59 period_ns=0.97656
+      setup_slack_ns=0.024795 hold_slack_ns=0.008905 timed_endpoints=25935
+      exceptions=19 excepted_endpoints=268
+    mutants   survivors 3, 18, 25 (all) and 111 (control), as listed in the
+              design review
+    drc       2,247 s, 405 of the die's 2,024 windows
+
+The run wrote the top's figures to the record (runs/signoff.csv). Setup
++24.8 ps at SS and hold +8.9 ps at FF, against +16.6 ps and +9.0 ps in
+release 1.3; power 170.59 mW (170.45 mW). The project checks inside the
+same make run that had ended when this record was written: scan shift of
+the slice (PASS) and of the top (PASS, 61,019 flops in chains, 65,801
+cycles), the four-state run (PASS), the slice's idle power (PASS).
 
 Not run
 -------
 
-The top's ECO rounds (eco_fix, eco_post, eco_final), the top's sign-off,
-the hand-off views, and a whole ``make signoff`` with its figures gate,
-flat timing, clock and Gray figures, the top's scan shift and idle power
-and the realignment record on netlists. Release 1.3 (commit 5f574fc)
-remains the last release signed off at both levels.
+When this record was written, the make run was still in its last project
+checks: flat timing of both modes and corners, the top's idle power and the
+realignment record on the netlists had not ended, and the hand-off views
+of the slice had not been written again (the top's were). So neither a
+whole ``make signoff`` nor its figures gate has ended on these sources, and
+release 1.3 (commit 5f574fc) remains the last declared release.

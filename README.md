@@ -18,8 +18,10 @@ eleven SRAMs.
 
 The sources at this commit mend five faults that were seen at the top's
 ports on release 1.3, and `make signoff` now fails on any failed project
-figure that signoff/pending does not list. They are not signed off yet.
-Release 1.3 (below) is the last signed-off release.
+figure that signoff/pending does not list. Both levels of these sources
+give SIGNOFF PASS in run release_6, but its `make signoff` had not ended
+its last project checks at this commit, so no release is declared on it.
+Release 1.3 (below) is the last declared release.
 
 The mends (run record runs/release_6.rst, design review rows 25 to 30):
 
@@ -41,33 +43,42 @@ Each has a test in the testbench that fails on release 1.3's RTL and passes
 on the mended RTL at both levels (run record, Faults and tests). The
 interface also closes eight gaps and one wrong reset value (``DL_DATA``).
 
-Run release_6 (runs/release_6.rst) began to build both levels again from
-an empty build folder:
+Run release_6 (runs/release_6.rst) builds both levels again from an empty
+build folder:
 
 * `lane_slice`: SIGNOFF PASS in 27 checks on its third layout (release_6c,
   commit 514781a), setup +5.7 ps at SS, hold +7.2 ps at FF, 15.72 mW, die
   93.2 x 139.3 um (12,985 um2 against at most 13,000); coverage 98.9% and
   98.3%, mutants 26 of 30 and 20 of 20. Its first two layouts failed the
   slew of the unbuffered `test_mode` net and the clock slew of three flops
-  far from their leaf buffer; both fixes are in the slice flow.
-* `peacock_bae`: not signed off. Its first pass on the new slice met
-  setup in the flow after the tree and after global routing (+0.16 ps),
-  but the die came to 194,279 um2 against at most 194,000. With the
-  strip's band one row pair narrower (die 193,291 um2) the flow started
-  again from synthesis and reached global routing with no overflow and
-  the flow's setup at +0.09 ps. Its ECO rounds and sign-off were not run.
+  far from their leaf buffer; both fixes are in the slice flow. Its whole
+  sign-off ran again beside the top's ECO rounds with the same figures.
+* `peacock_bae`: die 915.5 x 211.1 um (193,291 um2, goal at most 194,000).
+  Its three ECO rounds each needed fixes to the flow, now committed: the
+  clock round lifts six late clock chains that put top flops at 600.0 ps
+  against the 595 ps insertion limit, and balances every leaf into a fixed
+  window of 503 to 590 ps; both routed rounds route again in a new session
+  after the router stops at a pin without access point; the last round
+  routes the reset paths into the slices afresh before its repairs.
+  SIGNOFF PASS in 29 checks inside `make -k -j4 NUM_CORES=8
+  SIGNOFF_JOBS.peacock_bae=12 SIGNOFF_RECORD="lane_slice peacock_bae"
+  signoff views` at commit 04cd122 (flow of that commit): setup +24.8 ps
+  at SS, hold +8.9 ps at FF, 170.59 mW, DRC and LVS pass, mutant survivors
+  as listed in the design review. In the same run: core_clk insertion
+  588.8 ps and skew 87.6 ps over the slices and the top, every Gray bus,
+  channel and SLVT share passes, the strip's utilization (21.7%) is the
+  listed miss; scan shift of both levels, the four-state run and the
+  slice's idle power pass.
 * Run alone on these sources: the slice's scan shift (PASS), the
   four-state run of the RTL (PASS), the slice's idle power (1.980 of
   16.607 mW, 11.9%, PASS), and the CI flow part in a fresh clone (the
   slice to placement, early sign-off of both levels, both floorplan checks
   and the planted-fault check pass), and a local run of `.ci/run` from an
   empty build folder (all three parts passed in 1,241 s).
-* Not run on these sources: the top's whole sign-off, a whole `make
-  signoff` (and so the figures gate on real figures), flat timing, the
-  clock and Gray figures, scan shift and idle power of the top, the
-  realignment record on netlists. The function checks of the top (lock,
-  design, bench, coverage 99.1% and 98.5%, mutants 27 of 30 and 17 of 20)
-  passed on the sources alone.
+* Not ended when this commit was made (the make run was still going): flat
+  timing, the top's idle power, the realignment record on the netlists,
+  the slice's hand-off views, and so the end of `make signoff` and its
+  figures gate on real figures.
 
 The underflow ECO of release 1.3 (eco/, signoff/lane_slice_eco.toml and
 signoff/peacock_bae_eco.toml) is no longer part of the build or CI, because
@@ -199,13 +210,14 @@ reference model, the RTL of both levels with the five mends of rows 25 to
 29 and their tests, the self-checking testbench with the reset cases of the
 requirements (runs/reset_tests.rst), constraints for both modes, scan
 insertion and stitching by placement, the figures gate of `make signoff`
-(row 30), and the slice of these sources (SIGNOFF PASS, release_6c).
+(row 30), and both levels of these sources (SIGNOFF PASS, run release_6).
 Release 1.3 (commit 5f574fc) stays signed off at both levels with its
 project checks, as above.
 
-Open: the top of these sources (flow, sign-off, hand-off views), a whole
-`make signoff` on them with every project check and figure, and so the
-release that follows 1.3. Listed in signoff/pending: the top's utilization
+Open: a whole `make signoff` on these sources that ends with every project
+check and figure (both levels pass sign-off in run release_6; flat timing,
+the top's idle power and the realignment record on netlists had not ended),
+and so the release that follows 1.3. Listed in signoff/pending: the top's utilization
 (21.7% in release 1.3) and release 1.2's realignment underflow count. The
 weaknesses are listed above and in the design review (Known weaknesses
 outside the table, Surviving mutants); the testbench's twelve runs take
