@@ -340,9 +340,27 @@ cycles), the four-state run (PASS), the slice's idle power (PASS).
 Not run
 -------
 
-When this record was written, the make run was still in its last project
-checks: flat timing of both modes and corners, the top's idle power and the
-realignment record on the netlists had not ended, and the hand-off views
-of the slice had not been written again (the top's were). So neither a
-whole ``make signoff`` nor its figures gate has ended on these sources, and
-release 1.3 (commit 5f574fc) remains the last declared release.
+Flat timing (``make figures-flat`` inside the same make run, both netlists
+with their sign-off SPEFs) fails hold in func mode at SS::
+
+    PASS setup slack 5.7 ps, 0 failing endpoints, func slow (limit 0)
+    FAIL hold slack -48.9 ps, 13 failing endpoints, func slow (limit 0)
+    min_delay/hold group ring_clk
+    u_ring_node.request_wdata[4]$_DFFE_PP_/D   848.7  799.8  -48.9 (VIOLATED)
+    u_ring_node.request_addr[4]$_DFFE_PP_/D    861.7  816.3  -45.4 (VIOLATED)
+    u_ring_node.request_wdata[12]$_DFFE_PP_/D  861.3  817.8  -43.5 (VIOLATED)
+    ... (13 endpoints, all request_wdata and request_addr of the top's ring node)
+
+The top's own sign-off, which times the slices by their Liberty views,
+passed hold on these registers; release 1.3's flat timing had func hold
++15.0 ps at SS. The paths were not traced in this run: the top's ring node
+captures at 848 to 862 ps of ring_clk, and the launch lies on the ring
+before it. This is a miss of these sources, not a listed one, and the
+figures gate of ``make signoff`` will fail on it.
+
+When this record was written, the make run was still going: flat timing at
+FF and in shift mode, the top's idle power and the realignment record on
+the netlists had not ended, and the slice's hand-off views had not been
+written again (the top's were). So no whole ``make signoff`` has ended on
+these sources, and release 1.3 (commit 5f574fc) remains the last declared
+release.

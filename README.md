@@ -19,8 +19,10 @@ eleven SRAMs.
 The sources at this commit mend five faults that were seen at the top's
 ports on release 1.3, and `make signoff` now fails on any failed project
 figure that signoff/pending does not list. Both levels of these sources
-give SIGNOFF PASS in run release_6, but its `make signoff` had not ended
-its last project checks at this commit, so no release is declared on it.
+give SIGNOFF PASS in run release_6, but flat timing of that run fails
+hold by 48.9 ps into the top's ring node and its `make signoff` had not
+ended its last project checks at this commit, so no release is declared
+on it.
 Release 1.3 (below) is the last declared release.
 
 The mends (run record runs/release_6.rst, design review rows 25 to 30):
@@ -75,10 +77,14 @@ build folder:
   slice to placement, early sign-off of both levels, both floorplan checks
   and the planted-fault check pass), and a local run of `.ci/run` from an
   empty build folder (all three parts passed in 1,241 s).
+* Flat timing of the same run fails hold at SS in func mode: -48.9 ps on 13
+  `request_wdata` and `request_addr` registers of the top's ring node
+  (ring_clk), which the top's sign-off on the slices' views passed; setup
+  passes (+5.7 ps). Not yet traced or mended; `make signoff` will fail on it.
 * Not ended when this commit was made (the make run was still going): flat
-  timing, the top's idle power, the realignment record on the netlists,
-  the slice's hand-off views, and so the end of `make signoff` and its
-  figures gate on real figures.
+  timing at FF and in shift mode, the top's idle power, the realignment
+  record on the netlists, the slice's hand-off views, and so the end of
+  `make signoff`.
 
 The underflow ECO of release 1.3 (eco/, signoff/lane_slice_eco.toml and
 signoff/peacock_bae_eco.toml) is no longer part of the build or CI, because
@@ -214,10 +220,11 @@ insertion and stitching by placement, the figures gate of `make signoff`
 Release 1.3 (commit 5f574fc) stays signed off at both levels with its
 project checks, as above.
 
-Open: a whole `make signoff` on these sources that ends with every project
-check and figure (both levels pass sign-off in run release_6; flat timing,
-the top's idle power and the realignment record on netlists had not ended),
-and so the release that follows 1.3. Listed in signoff/pending: the top's utilization
+Open: flat timing of these sources (ring_clk hold -48.9 ps at SS into the
+top's ring node), and a whole `make signoff` that ends with every project
+check and figure (both levels pass sign-off in run release_6; the top's idle
+power and the realignment record on netlists had not ended), and so the
+release that follows 1.3. Listed in signoff/pending: the top's utilization
 (21.7% in release 1.3) and release 1.2's realignment underflow count. The
 weaknesses are listed above and in the design review (Known weaknesses
 outside the table, Surviving mutants); the testbench's twelve runs take
