@@ -351,6 +351,10 @@ with their sign-off SPEFs) fails hold in func mode at SS::
     u_ring_node.request_wdata[12]$_DFFE_PP_/D  861.3  817.8  -43.5 (VIOLATED)
     ... (13 endpoints, all request_wdata and request_addr of the top's ring node)
 
+At FF the same run gives setup +186.3 ps and hold -65.9 ps on 36 endpoints,
+all in the top's ring node (``request_wdata``, ``request_addr``,
+``state``).
+
 The top's own sign-off, which times the slices by their Liberty views,
 passed hold on these registers; release 1.3's flat timing had func hold
 +15.0 ps at SS. The paths were not traced in this run: the top's ring node
@@ -358,8 +362,8 @@ captures at 848 to 862 ps of ring_clk, and the launch lies on the ring
 before it. This is a miss of these sources, not a listed one, and the
 figures gate of ``make signoff`` will fail on it.
 
-When this record was written, the make run was still going: flat timing at
-FF and in shift mode, the top's idle power and the realignment record on
+When this record was written, the make run was still going: flat timing in
+shift mode, the top's idle power and the realignment record on
 the netlists had not ended, and the slice's hand-off views had not been
 written again (the top's were). So no whole ``make signoff`` has ended on
 these sources, and release 1.3 (commit 5f574fc) remains the last declared

@@ -77,12 +77,13 @@ build folder:
   slice to placement, early sign-off of both levels, both floorplan checks
   and the planted-fault check pass), and a local run of `.ci/run` from an
   empty build folder (all three parts passed in 1,241 s).
-* Flat timing of the same run fails hold at SS in func mode: -48.9 ps on 13
-  `request_wdata` and `request_addr` registers of the top's ring node
+* Flat timing of the same run fails hold in func mode: -48.9 ps at SS on 13
+  registers and -65.9 ps at FF on 36, all in the top's ring node
   (ring_clk), which the top's sign-off on the slices' views passed; setup
-  passes (+5.7 ps). Not yet traced or mended; `make signoff` will fail on it.
+  passes (+5.7 ps SS, +186.3 ps FF). Not yet traced or mended; `make
+  signoff` will fail on it.
 * Not ended when this commit was made (the make run was still going): flat
-  timing at FF and in shift mode, the top's idle power, the realignment
+  timing in shift mode, the top's idle power, the realignment
   record on the netlists, the slice's hand-off views, and so the end of
   `make signoff`.
 
