@@ -27,8 +27,8 @@ Release 1.3 is release 1.2 with the underflow ECO (run record Underflow
 ECO). The slice gains two gates in the place of one decap cell, and its
 LEF is the same file as release 1.2's. The top is release 1.2's database
 with the new slice's Liberty and GDS. Its pins, macros, supply and clock
-figures are therefore those given here, and ``make views-eco`` writes the
-release 1.3 views into ``build/views_eco_underflow``.
+figures are therefore those given here, and ``make views-eco`` at commit
+5f574fc writes the release 1.3 views into ``build/views_eco_underflow``.
 
 Outline
 -------

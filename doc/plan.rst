@@ -616,13 +616,16 @@ write word is registered next to them (see RTL freeze).
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit b10bbdd. The final databases of
-both levels (slice_route_5 and eco_final) are built from this RTL with the
-one change below. From the freeze on, coverage is part of continuous
-integration, and an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+The RTL of both levels was frozen at commit b10bbdd. It has since changed
+in the top's ``delay_line`` (below), in the elastic buffer's underflow count
+(release 1.3) and by the mends of design review rows 25 to 29. The present
+sources build the slice's database in the flow's base results and the top's
+in its last timing round, eco_final (Flow and closure). From the freeze
+on, coverage is part of continuous integration, and an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
 
-One change follows the freeze, in the top's ``delay_line`` alone. The top's
+The first change after the freeze was in the top's ``delay_line``. The top's
 sign-off run after its second ECO round failed setup by 70.1 ps at SS on 49
 endpoints, all of them the write data of the delay-line SRAMs. Their word
 came from the element registers above the slices through the rounding
@@ -632,18 +635,9 @@ are now registered in ``delay_line``, so that the wire ends at a flop and
 the SRAM is written one cycle later at the same address (Peacock-BAE
 interface, Delay line and IQ logger). The slice is unchanged.
 
-Release 1.2's RTL keeps one known fault. After a rearm whose new release
-phase falls one cycle after an element slot of the old phase, the elastic
-buffer counts an underflow although it holds 13 or 14 samples. The lane's
-behaviour is right, and the realignment record lists the count as a miss
-(Lane realignment record in runs, Underflows after the rearm).
-
-Release 1.3 corrects the count by a functional ECO on release 1.2's
-databases. The RTL change and its testbench are patches in ``eco/``, which
-make applies to copies, so release 1.2 still builds from its own sources.
-The slice gains two gates on its routed database, and the top takes the new
-slice's views and GDS without a change of its own (run record Underflow
-ECO).
+Release 1.2 counted a false underflow after some rearms. Release 1.3
+corrected it by a functional ECO, whose patches and scripts in ``eco/`` run
+at commit 5f574fc. The RTL now holds the change.
 
 Flow and closure
 ----------------

@@ -144,8 +144,9 @@ of the top's control logic (109).
 
 Listed as missed in both releases (signoff/pending), with its cause: the
 top's utilization, 21.7% of the north strip and the delay-line column
-against 53%, out of reach at the slices' outline (plan, Sizes). The
-realignment record's row names release 1.2 alone.
+against 53%, out of reach at the slices' outline (plan, Sizes). Release
+1.2's realignment underflow count was listed there too while make built
+release 1.2.
 
 Weaknesses found and left as built: the clock tree builds three local-tap
 buffers (`clock_local_0` to `clock_local_2`) that have no load, because the
@@ -226,7 +227,8 @@ top's ring node), and a whole `make signoff` that ends with every project
 check and figure (both levels pass sign-off in run release_6; the top's idle
 power and the realignment record on netlists had not ended), and so the
 release that follows 1.3. Listed in signoff/pending: the top's utilization
-(21.7% in release 1.3) and release 1.2's realignment underflow count. The
+(21.7% in release 1.3) and the flat-timing hold miss of run release_6
+(`flat_hold`, which the figures gate still fails on). The
 weaknesses are listed above and in the design review (Known weaknesses
 outside the table, Surviving mutants); the testbench's twelve runs take
 92 s, over sign-off's 40 s.
