@@ -209,6 +209,76 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 40 -verbose
 repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
+
+# Hold on the ring inputs. Their budgets count from the ring_clk register
+# nearest the mean arrival. Here, with the slices as timing views, that mean
+# is over the top's own ring registers; in flat timing it is over every
+# ring_clk register of the chip, most of them in the slices' ring nodes,
+# whose clock arrives earlier than the top's ring node's. Flat timing of run
+# release_6's databases therefore found hold misses of -48.9 ps at SS and
+# -65.9 ps at FF on the top's ring node (request_addr, request_wdata,
+# state), all on paths from ring_in_valid and ring_in_data, while the top's
+# own sign-off passed them. The ring has 20 ns cycles and these inputs a
+# setup budget of 8 ns, so delay costs nothing there: each input gets a chain
+# of buffers at its port buffer, until every path from it meets hold here by
+# the margin below, which covers the -65.9 ps of flat timing, the top's own
+# slack on these paths that lies under it and 10 ps of margin.
+set ring_inputs {ring_in_valid ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3]
+  ring_in_data[4] ring_in_data[5] ring_in_data[6] ring_in_data[7]}
+proc delay_port_inputs {ports margin cell most} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port $ports {
+    # The net behind the port's buffer, where the port has one
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set place [[$block findBTerm $port] getBBox]
+    set x [expr {([$place xMin] + [$place xMax]) / 2}]
+    set y [expr {([$place yMin] + [$place yMax]) / 2}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set port_buffer [[lindex $loads 0] getInst]
+      lassign [$port_buffer getLocation] x y
+      foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    set head [$net getName]
+    set added 0
+    while {1} {
+      set path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $path] == 0} {
+        utl::error FLW 94 "eco: no timed path from $port"
+      }
+      set slack [get_property [lindex $path 0] slack]
+      if {$slack >= $margin} {
+        break
+      }
+      if {$added >= $most} {
+        utl::error FLW 95 "eco: $port misses hold by the margin of $margin ps after $added delay buffers (slack $slack ps)"
+      }
+      # The new buffer takes every load of the head net, so the chain grows
+      # at its start
+      insert_buffer -buffer_cell $cell -net [get_nets $head] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ring_delay_${count}_ -net_name ring_delay_net_${count}_
+      incr added
+      incr count
+    }
+    utl::info FLW 96 "eco: $port: $added delay buffers, hold slack $slack ps"
+  }
+  utl::info FLW 97 "eco: $count delay buffers on the ports $ports"
+}
+delay_port_inputs $ring_inputs 150 BUFx2_ASAP7_75t_R 24
+report_checks -from [get_ports $ring_inputs] -path_delay min -format end -group_path_count 10
+report_checks -from [get_ports $ring_inputs] -path_delay max -format end -group_path_count 3
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
 foreach port $ready_ports {
   unset_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
