@@ -213,19 +213,31 @@ repair_port_hold $ready_ports 10 BUFx2_ASAP7_75t_R 3
 # Hold on the ring inputs. Their budgets count from the ring_clk register
 # nearest the mean arrival. Here, with the slices as timing views, that mean
 # is over the top's own ring registers; in flat timing it is over every
-# ring_clk register of the chip, most of them in the slices' ring nodes,
-# whose clock arrives earlier than the top's ring node's. Flat timing of run
-# release_6's databases therefore found hold misses of -48.9 ps at SS and
+# ring_clk register of the chip, 504 of 569 of them in the slices' ring
+# nodes, whose clock arrives far earlier than the top's ring node's. Flat
+# timing of run release_6 therefore found hold misses of -48.9 ps at SS and
 # -65.9 ps at FF on the top's ring node (request_addr, request_wdata,
 # state), all on paths from ring_in_valid and ring_in_data, while the top's
-# own sign-off passed them. The ring has 20 ns cycles and these inputs a
-# setup budget of 8 ns, so delay costs nothing there: each input gets a chain
-# of buffers at its port buffer, until every path from it meets hold here by
-# the margin below, which covers the -65.9 ps of flat timing, the top's own
-# slack on these paths that lies under it and 10 ps of margin.
+# own sign-off passed them. On eco_fix of run release_7 the mean arrival
+# over all ring_clk registers was 302.5 ps at FF and 424.7 ps at SS, and
+# over the top's own 549.8 ps and 796.0 ps; the worst path from the ring
+# inputs had 232.6 ps (FF) and 355.7 ps (SS) more hold slack with the
+# slices as views than flat. The ring has 20 ns cycles and these inputs a
+# setup budget of 8 ns, so delay costs nothing there: each input gets a
+# chain of buffers at its port buffer until every path from it meets hold
+# here by those differences and about 25 ps more, at each corner.
 set ring_inputs {ring_in_valid ring_in_data[0] ring_in_data[1] ring_in_data[2] ring_in_data[3]
   ring_in_data[4] ring_in_data[5] ring_in_data[6] ring_in_data[7]}
-proc delay_port_inputs {ports margin cell most} {
+proc port_hold_slack {port corner} {
+  set path [find_timing_paths -from [get_ports $port] -path_delay min -corner $corner \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path] == 0} {
+    utl::error FLW 94 "eco: no timed path from $port at $corner"
+  }
+  return [get_property [lindex $path 0] slack]
+}
+# margins: {corner ps ...}
+proc delay_port_inputs {ports margins cell most} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -253,16 +265,19 @@ proc delay_port_inputs {ports margin cell most} {
     set head [$net getName]
     set added 0
     while {1} {
-      set path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $path] == 0} {
-        utl::error FLW 94 "eco: no timed path from $port"
+      set short {}
+      dict for {corner margin} $margins {
+        set slack [port_hold_slack $port $corner]
+        dict set slacks $corner [format %.1f $slack]
+        if {$slack < $margin} {
+          lappend short $corner
+        }
       }
-      set slack [get_property [lindex $path 0] slack]
-      if {$slack >= $margin} {
+      if {[llength $short] == 0} {
         break
       }
       if {$added >= $most} {
-        utl::error FLW 95 "eco: $port misses hold by the margin of $margin ps after $added delay buffers (slack $slack ps)"
+        utl::error FLW 95 "eco: $port misses hold by the margins $margins after $added delay buffers (slack $slacks)"
       }
       # The new buffer takes every load of the head net, so the chain grows
       # at its start
@@ -272,11 +287,11 @@ proc delay_port_inputs {ports margin cell most} {
       incr added
       incr count
     }
-    utl::info FLW 96 "eco: $port: $added delay buffers, hold slack $slack ps"
+    utl::info FLW 96 "eco: $port: $added delay buffers, hold slack $slacks ps"
   }
   utl::info FLW 97 "eco: $count delay buffers on the ports $ports"
 }
-delay_port_inputs $ring_inputs 150 BUFx2_ASAP7_75t_R 24
+delay_port_inputs $ring_inputs {slow 385 fast 260} BUFx2_ASAP7_75t_R 40
 report_checks -from [get_ports $ring_inputs] -path_delay min -format end -group_path_count 10
 report_checks -from [get_ports $ring_inputs] -path_delay max -format end -group_path_count 3
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2 -verbose
