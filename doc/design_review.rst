@@ -8,22 +8,18 @@ sizes, outline goals and the top's clock plan). Each row gives the
 failing case that was shown, its severity, the fix now in the specification
 (or the reason for none), the test or run that covers it, and its state.
 
-The state is that of the final databases, slice_route_5 for the slice and
-eco_final of run release_2 for the top (built again file for file by
-release_3 and release_4 from an empty build folder, and signed off again
-in release_5), as their run records
-give it, unless a row names an earlier run. Release 1.3 changes only the
-count of row 24, by the underflow ECO of run release_4, signed off at both
-levels in run release_5. Rows 25 to 29 are mended in the RTL after release
-1.3 and closed at RTL by the bench of both levels; the slice of the mended
-RTL is signed off (release_6c) and the top's new layout is not finished. A
-row is closed when its test or run passes, and a listed miss when its
-figure and cause stand in sign-off's pending list. No row is open. Bench runs are named by
-their ``+test`` plusarg. Every one of them runs in the bench check of both
-levels' whole sign-off runs, which passed on slice_route_5 (27 checks) and
-on eco_final (29 checks), and again in runs release_2 and release_3 (28
-and 29 checks), so
-a row covered by bench runs alone is closed by those runs.
+The state is that of the final databases of release 1.4, built in run
+release_7 from an empty build folder (the slice's database, and the top's
+last timing round, eco_final), as their run records give it, unless a row
+names an earlier run. Rows 1 to 23 were closed on release 1.2's databases
+(slice_route_5 and eco_final of run release_2, built again file for file by
+release_3 and release_4), row 24 by the underflow ECO of release 1.3, and
+rows 25 to 31 on release 1.4. A row is closed when its test or run passes,
+and a listed miss when its figure and cause stand in sign-off's pending
+list. No row is open. Bench runs are named by their ``+test`` plusarg.
+Every one of them runs in the bench check of both levels' whole sign-off
+runs, which passed in run release_7 (27 and 29 checks), so a row covered by
+bench runs alone is closed by those runs.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +323,7 @@ a row covered by bench runs alone is closed by those runs.
      - ``realign`` (both seeds): rearm from 64 to 48 with one lane 34 ns
        behind, and from 80 to 48 with a lane 40 ns behind and 5 ns of drift;
        every lane joins at the next release, no overflow or underflow
-     - Closed at RTL (bench of both levels).
+     - Closed (bench of both levels, in release_7's sign-off runs too).
    * - 26
      - A read fetch that meets a core reset comes back accepted with data
        the register never held (0x0000, or 0xBA00 at the top), because the
@@ -338,7 +334,7 @@ a row covered by bench runs alone is closed by those runs.
        ring reset, which also cuts every frame in flight, clears the value.
      - ``ring``: a core reset half a ring cycle before each byte of a fetch,
        at the top's node and at slice 0's node
-     - Closed at RTL (bench of both levels).
+     - Closed (bench of both levels, in release_7's sign-off runs too).
    * - 27
      - The correlators detect the silence after a packet. When the
        access-address window holds only a few of the packet's last symbols,
@@ -355,7 +351,7 @@ a row covered by bench runs alone is closed by those runs.
      - ``packets`` (interframe pass: two packets on each channel, 150 us
        apart); the model's test of the same input; every earlier case
        detects as before
-     - Closed at RTL (bench of both levels, model tests).
+     - Closed (bench of both levels, in release_7's sign-off runs too; model tests).
    * - 28
      - Packets that end in the same channel sample were reported in
        round-robin service order (38, 39, 37), not lower channel first.
@@ -365,7 +361,7 @@ a row covered by bench runs alone is closed by those runs.
        multiframe later than before.
      - ``retrigger`` (tied-end pass: three channels and each pair ending in
        one sample)
-     - Closed at RTL (bench of both levels).
+     - Closed (bench of both levels, in release_7's sign-off runs too).
    * - 29
      - A waiting link-down status record was replaced by the alignment-lost
        record that reaches the top 4 to 12 cycles later, so the chip could
@@ -377,7 +373,7 @@ a row covered by bench runs alone is closed by those runs.
        slot); ``closeddrop`` (one link lost while a packet record waits
        behind a low ``rpt_ready``); every link restart in the bench expects
        link down and no alignment-lost record
-     - Closed at RTL (bench of both levels).
+     - Closed (bench of both levels, in release_7's sign-off runs too).
    * - 30
      - ``make signoff`` ran the project's figures with their failures
        ignored, so a missed flat timing, clock, Gray, utilization, channel or
@@ -388,6 +384,23 @@ a row covered by bench runs alone is closed by those runs.
      - ``make figures-gate-fault`` (a missed skew, an unfinished log and an
        unmeasured figure fail, the listed utilization passes)
      - Closed.
+   * - 31
+     - The ring inputs' budgets count from the ring_clk register nearest the
+       mean arrival. With the slices as timing views that mean is over the
+       top's own ring registers (514.0 ps at FF); flat, it is over all 569
+       ring registers of the chip (302.5 ps), most of them in the slices.
+       The top's ring node, clocked about 285 ps after the chip's mean,
+       passed hold at the top's sign-off and failed it flat (-65.9 ps at FF,
+       -48.9 ps at SS, release_6).
+     - serious (a hold miss at the chip's ring input)
+     - The top's last timing round delays each ring input by a chain of
+       buffers at its port buffer until its paths meet hold by 260 ps (FF)
+       and 385 ps (SS) in the top's own timing, the measured difference
+       and about 25 ps more. The ring's 20 ns cycle leaves the setup room.
+     - flat timing (figures-flat) in both modes at both corners
+     - Closed: 66 buffers on the nine ring inputs; flat func hold +12.2 ps
+       (SS) and +7.2 ps (FF), the ring-input paths +41.3 ps at FF in a
+       probe on the flow's own SPEF (release_7).
 
 Known weaknesses outside the table
 ----------------------------------
@@ -444,6 +457,14 @@ These are not review findings, but the final databases and the testbench carry t
   placement estimates in place of the global route, the same repair stopped
   with a segmentation fault. The cause in those wires was not found. The
   round routes the reset paths' nets afresh before it repairs.
+* The top's clock tree clocks its own ring_clk registers at about 514 ps
+  at FF on average (the ring node's at about 587 ps; why its leaves come
+  so late was not traced), while the slices' ring registers, which are
+  most of the chip's, arrive near 300 ps. The ring
+  inputs therefore carry chains of 3 to 10 BUFx2 (66 in all) so that
+  their hold meets flat timing's budget reference (row 31). A tree that
+  clocks the ring node near the chip's mean ring_clk arrival would need no
+  chains; it needs a change to the tree scripts and a new build of the top.
 * The detailed router stops now and then on a routed top with a pin
   without access point (DRT-1231). A second try in the same session ended
   with 339 violations that it could not clear, so the ECO rounds route such
@@ -457,8 +478,8 @@ bench run (the sign-off runs of release_2 and release_3). Each was traced
 to its effect at the ports. One got a better test; for the others no
 stimulus within the specification was found that shows a difference at the
 block's ports, ring registers or streams, so they stay as survivors and are
-listed here (RTL and draw unchanged). The mutant checks on the mended sources (run
-release_6) drew the same survivors at the top (3, 18, 25, 97, 98, 111) and
+listed here (RTL and draw unchanged). The mutant checks on the mended sources (runs
+release_6 and release_7) drew the same survivors at the top (3, 18, 25, 97, 98, 111) and
 at the slice (11, which was 12, and 21, 22, 25), and top 93 is not among them; the
 analyses below were made on release 1.2's RTL and were not repeated on the
 mended RTL.

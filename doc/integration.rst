@@ -11,6 +11,17 @@ eight IQ logger SRAMs fill a strip along the north edge, and the three
 delay-line SRAMs stand in a column at the east end of the slice row. The block
 routes signals on M1 to M7 and takes its supply on M7 straps.
 
+Release 1.4 is the present release, signed off in run release_7 (run record
+Both levels built again with the ring inputs delayed for flat timing).
+``make views`` writes its hand-off views into ``build/views/lane_slice`` and
+``build/views/peacock_bae``: GDS, LEF, Liberty for the slow, fast and typical
+corners (each written in a session of its own), netlist, SPEF and the SDC of
+each mode. Its outline differs from release 1.2's: the top's die is
+915.462 x 211.140 um (193,291 um2) and the slice's 93.204 x 139.320 um
+(12,985 um2). The sections below were written for release 1.2 and give its
+figures; they were not measured again for release 1.4, whose figures stand
+in the README and the run record.
+
 Both levels are signed off in run release_2 (see the run record Release
 1.1 build): the slice in 28 checks, repeating the figures of its run
 slice_route_5, and the top in 29. release_2 rebuilt the top's last timing

@@ -689,9 +689,11 @@ own route and finish stages.
      - on the extracted wires of eco_post, with the reset budgets into the
        slices and the constraints read after the wires: the earlier hold
        buffers on the ``rpt_ready`` and ``log_ready`` port nets taken off,
-       slew and capacitance repair, setup repair, hold of those inputs
-       repaired at each register's last gate, hold repair, no clock change
-       (the final database)
+       the wires of the reset paths into the slices routed afresh, slew and
+       capacitance repair, setup repair, hold of those inputs repaired at
+       each register's last gate, chains of buffers on the ring inputs for
+       flat timing's budget reference (design review row 31), hold repair,
+       no clock change (the final database)
 
 Every round is a script on the database of the round before, so that make
 can rebuild each database from a clean checkout. A round estimates the wires

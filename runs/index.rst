@@ -440,3 +440,12 @@ unless a later stage is named. Hold is not given before the clock tree.
      - 0
      - 0
      - 6,388.9
+   * - release_7
+     - both
+     - both levels from an empty build folder in one make signoff; the slice and the top up to eco_post give release_6c's and release_6's figures; eco_final adds 66 buffers on the ring inputs for flat timing's budget reference; SIGNOFF PASS at both levels (27 and 29 checks, figures written to the record); flat timing passes in both modes at both corners
+     - +5.7 / +28.8
+     - 0
+     - +7.2 / +8.9 (FF)
+     - 0
+     - 0
+     - 7,193 / 6,393.8

@@ -360,7 +360,8 @@ passed hold on these registers; release 1.3's flat timing had func hold
 +15.0 ps at SS. The paths were not traced in this run: the top's ring node
 captures at 848 to 862 ps of ring_clk, and the launch lies on the ring
 before it. This is a miss of these sources, not a listed one, and the
-figures gate of ``make signoff`` will fail on it.
+figures gate of ``make signoff`` will fail on it. Run release_7 (runs/release_7.rst)
+traced it to the ring inputs' budget reference and mended it in eco_final.
 
 When this record was written, the make run was still going: flat timing in
 shift mode, the top's idle power and the realignment record on

@@ -31,19 +31,19 @@ lane_slice_eco,timed_endpoints,27816
 lane_slice_eco,wire_length_um,222180
 peacock_bae,bench_beam_set_cycles,256
 peacock_bae,bench_lane_sample_cycles,8
-peacock_bae,cell_area_um2,6388.94
+peacock_bae,cell_area_um2,6393.75
 peacock_bae,core_area_um2,192075
 peacock_bae,die_area_um2,193291
 peacock_bae,excepted_endpoints,268
 peacock_bae,exceptions,19
-peacock_bae,hold_slack_ns,0.008905
+peacock_bae,hold_slack_ns,0.008917
 peacock_bae,max_delays_ns,2.12
 peacock_bae,period_ns,0.976562
 peacock_bae,power_mw,170.588
-peacock_bae,setup_slack_ns,0.024795
+peacock_bae,setup_slack_ns,0.028784
 peacock_bae,synth_cells,34595
 peacock_bae,timed_endpoints,25935
-peacock_bae,wire_length_um,635426
+peacock_bae,wire_length_um,635482
 peacock_bae_eco,bench_beam_set_cycles,256
 peacock_bae_eco,bench_lane_sample_cycles,8
 peacock_bae_eco,cell_area_um2,6398.33

@@ -12,20 +12,19 @@ The block has two levels: `lane_slice`, hardened once and placed eight times,
 and `peacock_bae`, the top with the transform, the combiner, the logger and
 eleven SRAMs.
 
-![Routed top of release 1.3](runs/peacock_bae_route.png)
+![Routed top of release 1.4](runs/peacock_bae_route.png)
 
-## State of this commit
+## Release 1.4
 
-The sources at this commit mend five faults that were seen at the top's
-ports on release 1.3, and `make signoff` now fails on any failed project
-figure that signoff/pending does not list. Both levels of these sources
-give SIGNOFF PASS in run release_6, but flat timing of that run fails
-hold by 48.9 ps into the top's ring node and its `make signoff` had not
-ended its last project checks at this commit, so no release is declared
-on it.
-Release 1.3 (below) is the last declared release.
+Release 1.4 is declared on the sources of this commit, with its figures from
+run release_7 (runs/release_7.rst): one `make -k -j4 NUM_CORES=8
+SIGNOFF_JOBS.peacock_bae=12 SIGNOFF_RECORD="lane_slice peacock_bae"
+signoff views` at commit 5e2a64d, which built both levels from an empty
+build folder, gave SIGNOFF PASS at both levels, and passed every project
+figure and check except the listed miss (the top's utilization).
 
-The mends (run record runs/release_6.rst, design review rows 25 to 30):
+Release 1.4 mends five faults that were seen at the top's ports on release
+1.3 (run record runs/release_6.rst, design review rows 25 to 29):
 
 * A rearm that moves the release phase earlier no longer strands a lane far
   behind the reference: an unaligned lane drops one buffer entry a core
@@ -42,50 +41,40 @@ The mends (run record runs/release_6.rst, design review rows 25 to 30):
   alignment loss no longer replaces before it leaves (alignment control).
 
 Each has a test in the testbench that fails on release 1.3's RTL and passes
-on the mended RTL at both levels (run record, Faults and tests). The
-interface also closes eight gaps and one wrong reset value (``DL_DATA``).
+on the mended RTL at both levels. The interface also closes eight gaps and
+one wrong reset value (``DL_DATA``). `make signoff` fails on any failed
+project figure that signoff/pending does not list (row 30).
 
-Run release_6 (runs/release_6.rst) builds both levels again from an empty
-build folder:
+The top's last timing round also delays the ring inputs (row 31). Flat
+timing of run release_6 failed hold into the top's ring node (-65.9 ps at
+FF), because the ring inputs' budgets count from the mean ring_clk arrival,
+which flat timing takes over the whole chip's ring registers (302.5 ps at
+FF) and the top's own timing over the top's (514.0 ps). Each ring input now
+has a chain of 3 to 10 BUFx2 (66 in all).
 
-* `lane_slice`: SIGNOFF PASS in 27 checks on its third layout (release_6c,
-  commit 514781a), setup +5.7 ps at SS, hold +7.2 ps at FF, 15.72 mW, die
-  93.2 x 139.3 um (12,985 um2 against at most 13,000); coverage 98.9% and
-  98.3%, mutants 26 of 30 and 20 of 20. Its first two layouts failed the
-  slew of the unbuffered `test_mode` net and the clock slew of three flops
-  far from their leaf buffer; both fixes are in the slice flow. Its whole
-  sign-off ran again beside the top's ECO rounds with the same figures.
-* `peacock_bae`: die 915.5 x 211.1 um (193,291 um2, goal at most 194,000).
-  Its three ECO rounds each needed fixes to the flow, now committed: the
-  clock round lifts six late clock chains that put top flops at 600.0 ps
-  against the 595 ps insertion limit, and balances every leaf into a fixed
-  window of 503 to 590 ps; both routed rounds route again in a new session
-  after the router stops at a pin without access point; the last round
-  routes the reset paths into the slices afresh before its repairs.
-  SIGNOFF PASS in 29 checks inside `make -k -j4 NUM_CORES=8
-  SIGNOFF_JOBS.peacock_bae=12 SIGNOFF_RECORD="lane_slice peacock_bae"
-  signoff views` at commit 04cd122 (flow of that commit): setup +24.8 ps
-  at SS, hold +8.9 ps at FF, 170.59 mW, DRC and LVS pass, mutant survivors
-  as listed in the design review. In the same run: core_clk insertion
-  588.8 ps and skew 87.6 ps over the slices and the top, every Gray bus,
-  channel and SLVT share passes, the strip's utilization (21.7%) is the
-  listed miss; scan shift of both levels, the four-state run and the
-  slice's idle power pass.
-* Run alone on these sources: the slice's scan shift (PASS), the
-  four-state run of the RTL (PASS), the slice's idle power (1.980 of
-  16.607 mW, 11.9%, PASS), and the CI flow part in a fresh clone (the
-  slice to placement, early sign-off of both levels, both floorplan checks
-  and the planted-fault check pass), and a local run of `.ci/run` from an
-  empty build folder (all three parts passed in 1,241 s).
-* Flat timing of the same run fails hold in func mode: -48.9 ps at SS on 13
-  registers and -65.9 ps at FF on 36, all in the top's ring node
-  (ring_clk), which the top's sign-off on the slices' views passed; setup
-  passes (+5.7 ps SS, +186.3 ps FF). Not yet traced or mended; `make
-  signoff` will fail on it.
-* Not ended when this commit was made (the make run was still going): flat
-  timing in shift mode, the top's idle power, the realignment
-  record on the netlists, the slice's hand-off views, and so the end of
-  `make signoff`.
+Run release_7:
+
+* `lane_slice`: SIGNOFF PASS in 27 checks with the figures of release_6c: setup +5.7 ps at SS, hold +7.2 ps at FF,
+  15.72 mW, die 93.2 x 139.3 um (12,985 um2 against at most 13,000),
+  coverage 98.9% and 98.3%, mutants 26 of 30 and 20 of 20.
+* `peacock_bae`: SIGNOFF PASS in 29 checks: setup +28.8 ps at SS, hold
+  +8.9 ps at FF, 170.59 mW, die 915.5 x 211.1 um (193,291 um2 against at
+  most 194,000), DRC and LVS pass, IR drop 1.35%, coverage 99.1% and
+  98.5%, mutants 27 of 30 and 17 of 20 (survivors as listed in the design
+  review). The top's stages up to its last timing round logged
+  release_6's slacks and repair and routing counts; the last round differs
+  by the ring inputs' chains.
+* Flat timing of the top with its eight slices passes in func mode at SS
+  (setup +5.7 ps, hold +12.2 ps) and FF (setup +186.2 ps, hold +7.2 ps),
+  and in shift mode at SS (+375.2 ps, +37.5 ps) and FF (+594.0 ps,
+  +9.1 ps).
+* core_clk insertion 589.1 ps and skew 87.9 ps over the slices and the top;
+  every Gray bus, channel, rx_clk tree, the slice's utilization and the
+  SLVT shares pass; the strip's utilization (21.8%) is the listed miss.
+* Scan shift of both levels, the four-state run, idle power of both levels
+  (top with its slices 21.365 of 149.732 mW, 14.3%) and the realignment
+  record on RTL and netlists (five seeds each, no overflow or underflow)
+  pass.
 
 The underflow ECO of release 1.3 (eco/, signoff/lane_slice_eco.toml and
 signoff/peacock_bae_eco.toml) is no longer part of the build or CI, because
@@ -171,42 +160,39 @@ off and flat timing missing by 8.7 ps on `rpt_ready`.
 
 ## Targets and results
 
-The table gives release 1.3's figures, which are not those of this
-commit's sources (see State of this commit for what has been run on them).
-Figures are from release 1.3 in run release_5 (its sign-off runs and the
-project checks of that run, some run again alone as its record says), unless
-the run column names another. Release 1.2's figures in release_5 equal
-release_3's, except where the row says so.
+Figures are release 1.4's, from run release_7 (its two sign-off runs and the
+project figures and checks of the same make run), unless the run column
+names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, slice | 976.5625 ps | met: setup +0.7 ps (SS), hold +8.4 ps, every mode and corner | release_5, signoff of lane_slice_eco |
-| core_clk period, top | 976.5625 ps | met: setup +16.6 ps (SS, inside the combiner; `rpt_ready` +54.5 ps in release_3), hold +9.0 ps (FF), every mode and corner | release_5, signoff of peacock_bae_eco |
-| Flat timing, slices and top | met | func setup +0.7 ps (SS, inside the slices; `rpt_ready` +42.4 ps in release_3, was -8.7 ps in release_1) and +196.0 ps (FF); func hold +15.0 ps (SS), +8.4 ps (FF); shift setup +402.2 ps and hold +28.1 ps (SS), shift setup +604.4 ps and hold +9.1 ps (FF) | release_5, figures-flat on the ECO (release 1.2 the same) |
-| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (ring_rst_n into slice 7 with 126.8 ps to spare) and in flat timing (125.2 ps) | release_3, signoff; release_5, figures-flat |
+| core_clk period, slice | 976.5625 ps | met: setup +5.7 ps (SS), hold +7.2 ps (FF), every mode and corner | release_7, signoff of lane_slice |
+| core_clk period, top | 976.5625 ps | met: setup +28.8 ps (SS), hold +8.9 ps (FF), every mode and corner | release_7, signoff of peacock_bae |
+| Flat timing, slices and top | met | func setup +5.7 ps (SS, inside the slices) and +186.2 ps (FF); func hold +12.2 ps (SS) and +7.2 ps (FF); shift setup +375.2 ps and hold +37.5 ps (SS), shift setup +594.0 ps and hold +9.1 ps (FF) | release_7, figures-flat |
+| Reset paths into the slices | 800 ps from each reset port | met at the top against its budgets (slack check) and in flat timing (setup) | release_7, signoff and figures-flat |
 | Placed WNS within 5% of the period | >= -49 ps | slice -0.1 ps (slice_place_2); top +0.55 ps after the tree, +0.12 ps after global routing | slice_place_2, top_route_4 |
-| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_5, bench workload |
-| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_5, bench workload |
-| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 50,117 at synthesis of the patched RTL (49,619 in release 1.2), 50,804 placed after routing (50,802) | release_4 and release_5 |
-| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,272 at synthesis (Yosys count with the 19 macros), 46,857 placed after the ECO rounds (the same in release 1.3) | release_5, signoff of peacock_bae_eco |
-| Slice utilization | 58% | 57.1% routed | release_5, figures-area |
-| Top utilization (north strip and SRAM column) | 53% | 21.7% (out of reach: see the plan's Sizes) | release_5, figures-area |
-| Channels between slices | <= 10 um | 9.91 to 9.95 um | release_5, figures-area |
-| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 92.3 x 138.2 um, 12,758 um2; top 908.1 x 211.1 um, 191,740 um2, 4.3:1 | release_3, signoff goals |
-| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 591.5 ps, 92.3 ps (slice alone 247.3 ps, 25.3 ps) | release_5, figures-clock |
-| Port-register skew, top | within 49 ps of the mean | 18.1 ps worst (FF; 12.5 ps at SS in release_3) (clocks check) | release_5, signoff of peacock_bae_eco |
-| Clock pin slew, top | <= 60 ps (TT) | 51.4 ps worst (clocks check) | release_5, signoff of peacock_bae_eco |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 130.8 ps, 23.5 ps (slice); 143.5 ps and 23.5 ps in each of the eight placements | release_5, figures-clock |
-| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 112.2 ps (skew 30.1 ps), read 118.8 ps (skew 34.1 ps); FF: write 59.8 ps (18.5 ps), read 61.5 ps (17.8 ps); 36 buses pass | release_5, figures-gray |
-| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | release 1.3: every lane on one sample in all rounds of 5 seeds, RTL and netlist alike, no overflow and no underflow, largest fill 19 of 32 (testbench estimate); release 1.2 counts UNDERFLOWS 1 on every lane after the rearm in seeds 1 and 5 | release_5, realignment record of the ECO (runs/realign_underflow.rst); release 1.2: runs/realign.rst |
-| SLVT share | <= 25% of cells | slice 13.0%, top 6.5%, all 12.3% | release_5, figures-area |
-| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.38% (VDD), 0.35% (VSS); top 1.33% (worst rail; 1.25% VDD in release_3) with each SRAM at its 2 or 4 mW floor | release_5, signoff of both ECO configurations |
-| Power on the workload (TT) | | slice 15.69 mW; top with its slices 170.45 mW with the SRAM floor (170.44 in release 1.2) | release_5, signoff of both ECO configurations |
-| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_5, signoff coverage of both ECO configurations |
-| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%: control mutant 93 is caught on the patched RTL and bench, and survives in release 1.2's run, 16 of 20; not traced further); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | release_5, signoff mutants of both ECO configurations |
-| Scan chains | every flop in a chain | slice 6,923 flops in 6 chains (SCAN SHIFT PASS, 7,688 cycles); top with its slices 60,997 flops in 13 chains (SCAN SHIFT PASS, 65,756 cycles) | release_5, scan-shift on the ECO's databases |
-| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_5, four-state on the patched RTL |
-| Idle power (standard cells, TT) | <= 15% of full load | slice 1.970 of 16.572 mW, 11.9%; top with its slices 21.053 of 149.647 mW, 14.1% (release 1.2: 1.969 of 16.571 mW and 21.047 of 149.641 mW) | release_5, idle-power (the top's run again alone) |
+| Sustained element rate | 8 core cycles per sample per lane | 8.000 | release_7, bench workload |
+| Sustained beam-set rate | 256 core cycles per set per channel | 256.000 | release_7, bench workload |
+| Slice size | about 50,000 cells (corrected from the estimate of 24,000) | 50,556 at synthesis, 51,287 placed after routing | release_7, signoff of lane_slice |
+| Top size | about 33,000 cells (corrected from the estimate of 16,000) | 34,595 at synthesis (Yosys count with the 19 macros), 47,007 placed after the ECO rounds | release_7, signoff of peacock_bae |
+| Slice utilization | 58% | 56.9% routed | release_7, figures-area |
+| Top utilization (north strip and SRAM column) | 53% | 21.8% (out of reach: see the plan's Sizes; listed miss) | release_7, figures-area |
+| Channels between slices | <= 10 um | 9.95 um | release_7, figures-area |
+| Block aspect and outline | about 4:1; goals 13,000 um2 (slice), 194,000 um2 (top) | slice 93.2 x 139.3 um, 12,985 um2; top 915.5 x 211.1 um, 193,291 um2, 4.3:1 | release_7, signoff goals |
+| core_clk insertion and skew, slices and top | <= 595 ps, <= 100 ps | 589.1 ps, 87.9 ps (slice alone 252.2 ps, 26.4 ps) | release_7, figures-clock |
+| Port-register skew, top | within 49 ps of the mean | 16.5 ps worst (clocks check) | release_7, signoff of peacock_bae |
+| Clock pin slew, top | <= 60 ps (TT) | 51.1 ps worst (clocks check) | release_7, signoff of peacock_bae |
+| rx_clk insertion and skew | <= 350 ps, <= 80 ps | 124.1 ps, 12.0 ps (slice); 138.2 to 138.6 ps and 12.0 ps in the eight placements | release_7, figures-clock |
+| Gray pointer buses, slice alone and all eight placements | <= 800 ps to the synchronizer, <= 250 ps bit-to-bit skew | SS: write 110.5 ps (skew 28.1 ps), read 123.7 ps (skew 38.2 ps); FF: write 57.3 ps (15.9 ps), read 62.9 ps (18.3 ps); all 72 figures pass | release_7, figures-gray |
+| Lane realignment after link restarts | every lane on one sample, skews up to 40 ns with drift, no buffer overflow or underflow | every lane on one sample in all rounds of 5 seeds, RTL and netlist alike, no overflow and no underflow, largest fill 19 of 32 (testbench estimate) | release_7, realignment record (runs/realign.rst) |
+| SLVT share | <= 25% of cells | slice 14.6%, top 6.7%, all 13.8% | release_7, figures-area |
+| Static IR drop | slice <= 0.5%, top <= 1.5% | slice 0.47% (worst rail); top 1.35% (worst rail) with each SRAM at its 2 or 4 mW floor | release_7, signoff of both levels |
+| Power on the workload (TT) | | slice 15.72 mW; top with its slices 170.59 mW with the SRAM floor | release_7, signoff of both levels |
+| Coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.9% and 98.3% | release_7, signoff coverage |
+| Mutants caught (all / control) | 85% / 70% | top 27 of 30 (90%) / 17 of 20 (85%); slice 26 of 30 (86.7%) / 20 of 20; survivors listed in the design review | release_7, signoff mutants |
+| Scan chains | every flop in a chain | slice 6,925 flops in 6 chains (SCAN SHIFT PASS, 7,693 cycles); top with its slices 61,019 flops in 13 chains (SCAN SHIFT PASS, 65,801 cycles) | release_7, scan-shift |
+| Four-state reset | no control output unknown after reset | 677 signals checked, none unknown | release_7, four-state |
+| Idle power (standard cells, TT) | <= 15% of full load | slice 1.980 of 16.607 mW, 11.9%; top with its slices 21.365 of 149.732 mW, 14.3% | release_7, idle-power |
 
 ## What is closed and what is open
 
@@ -218,20 +204,19 @@ reference model, the RTL of both levels with the five mends of rows 25 to
 29 and their tests, the self-checking testbench with the reset cases of the
 requirements (runs/reset_tests.rst), constraints for both modes, scan
 insertion and stitching by placement, the figures gate of `make signoff`
-(row 30), and both levels of these sources (SIGNOFF PASS, run release_6).
-Release 1.3 (commit 5f574fc) stays signed off at both levels with its
-project checks, as above.
+(row 30), the ring inputs' delay for flat timing (row 31), and release 1.4:
+one `make signoff` (run release_7) with SIGNOFF PASS at both levels and
+every project figure and check passing but the listed miss. The figures
+of this README come from run release_7 at commit 5e2a64d; the commit that
+declares the release changes only records, documents and the pending list.
 
-Open: flat timing of these sources (ring_clk hold -48.9 ps at SS into the
-top's ring node), and a whole `make signoff` that ends with every project
-check and figure (both levels pass sign-off in run release_6; the top's idle
-power and the realignment record on netlists had not ended), and so the
-release that follows 1.3. Listed in signoff/pending: the top's utilization
-(21.7% in release 1.3) and the flat-timing hold miss of run release_6
-(`flat_hold`, which the figures gate still fails on). The
-weaknesses are listed above and in the design review (Known weaknesses
-outside the table, Surviving mutants); the testbench's twelve runs take
-92 s, over sign-off's 40 s.
+Open: listed in signoff/pending, the top's utilization (21.8% against 53%,
+out of reach at the slices' outline). The integration guide's sections
+still give release 1.2's outline and figures; it names release 1.4's
+views and outline at its start. The weaknesses are listed above and
+in the design review (Known weaknesses outside the table, Surviving
+mutants); the testbench's twelve runs took 75 s in release_7's bench
+check, over sign-off's 40 s.
 
 ## Using it
 
