@@ -162,6 +162,7 @@ Not run
 
 A local ``.ci/run`` was not run. Since the last CI pass, eco_final's
 script (which CI does not run), the documents, the pending list and the
-top's row of the record (runs/signoff.csv) changed. ``make figures-gate-fault`` and the other fault targets were
-not run in this session. Shift-mode flat timing was not run on release_6,
+top's row of the record (runs/signoff.csv) changed. ``make figures-gate-fault`` ran after the make run with the new pending
+list and failed on its missed skew, unfinished log and unmeasured figure,
+as it must; the other fault targets were not run in this session. Shift-mode flat timing was not run on release_6,
 so only release_7's shift figures exist for these sources.
