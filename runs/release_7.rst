@@ -160,9 +160,8 @@ five seeds passed as well (11 s each), and the record is the make's.
 Not run
 -------
 
-A local ``.ci/run`` was not run. Since the last CI pass, eco_final's
-script (which CI does not run), the documents, the pending list and the
-top's row of the record (runs/signoff.csv) changed. ``make figures-gate-fault`` ran after the make run with the new pending
+A local ``.ci/run`` in a fresh clone of commit eed3e35, with an empty
+HOME and an empty build folder, passed all three parts in 975 s. ``make figures-gate-fault`` ran after the make run with the new pending
 list and failed on its missed skew, unfinished log and unmeasured figure,
 as it must; the other fault targets were not run in this session. Shift-mode flat timing was not run on release_6,
 so only release_7's shift figures exist for these sources.

@@ -227,7 +227,7 @@ installs the rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); 1,241 s in a local run of `.ci/run` from an empty build folder at commit acc14fd (flow part 840 s, slice 942 s, top 1,241 s), just over the 20-minute aim |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the slice flow to placement, early sign-off of both levels and the floorplan check, as three parts side by side (slice 4, top 8 and flow 2 threads); 975 s in a local run of `.ci/run` from an empty build folder at commit eed3e35 |
 | `make lane_slice.place`, `make peacock_bae.place` | a level through placement (stages: synth, floorplan, place, cts, route, finish) |
 | `make peacock_bae.eco_fix` | the top's closing ECO from its global route (test_mode spine, repairs, one detailed route), with its own final report and GDS |
 | `make peacock_bae.eco_post`, `make peacock_bae.eco_final` | the clock and timing ECO on the routed top and the last timing round after it, each rerouting only the nets it touched; sign-off reads eco_final |
