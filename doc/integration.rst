@@ -11,35 +11,20 @@ eight IQ logger SRAMs fill a strip along the north edge, and the three
 delay-line SRAMs stand in a column at the east end of the slice row. The block
 routes signals on M1 to M7 and takes its supply on M7 straps.
 
-Release 1.4 is the present release, signed off in run release_7 (run record
+This guide describes release 1.4, signed off in run release_7 (run record
 Both levels built again with the ring inputs delayed for flat timing).
 ``make views`` writes its hand-off views into ``build/views/lane_slice`` and
 ``build/views/peacock_bae``: GDS, LEF, Liberty for the slow, fast and typical
 corners (each written in a session of its own), netlist, SPEF and the SDC of
-each mode. Its outline differs from release 1.2's: the top's die is
-915.462 x 211.140 um (193,291 um2) and the slice's 93.204 x 139.320 um
-(12,985 um2). The sections below were written for release 1.2 and give its
-figures; they were not measured again for release 1.4, whose figures stand
-in the README and the run record.
+each mode. Its figures were measured on the databases of release 1.4 (the
+slice's routed database and the top's last timing round, eco_final) and on
+their sign-off parasitics; Sources of the figures names the scripts.
 
-Both levels are signed off in run release_2 (see the run record Release
-1.1 build): the slice in 28 checks, repeating the figures of its run
-slice_route_5, and the top in 29. release_2 rebuilt the top's last timing
-round on the build of release_1, which built both levels from an empty
-build folder (run record Release build); the outline, pins, macros, supply
-straps, scan chains and clock tree are those of release_1. Figures of the
-top come from release_2 unless a table names another run. Run release_3
-(run record Build from an empty build folder) built both levels again from
-an empty build folder at the release 1.2 sources and gave the same
-netlists, routed wire and sign-off figures, so every figure of this guide
-holds for it as well.
-
-Release 1.3 is release 1.2 with the underflow ECO (run record Underflow
-ECO). The slice gains two gates in the place of one decap cell, and its
-LEF is the same file as release 1.2's. The top is release 1.2's database
-with the new slice's Liberty and GDS. Its pins, macros, supply and clock
-figures are therefore those given here, and ``make views-eco`` at commit
-5f574fc writes the release 1.3 views into ``build/views_eco_underflow``.
+Release 1.2 (run release_2) and release 1.3 (release 1.2 with a functional
+ECO of the elastic buffer's underflow count, whose views ``make views-eco``
+wrote at commit 5f574fc) came before it. Their die was 908.118 x 211.140 um and their slice
+92.286 x 138.240 um, so their pin, macro and strap positions differed from
+those given here.
 
 Outline
 -------
@@ -52,35 +37,35 @@ Outline
      - Area (um2)
      - Run
    * - ``peacock_bae``
-     - 908.118 x 211.140
-     - 191,740
-     - release_2
+     - 915.462 x 211.140
+     - 193,291
+     - release_7
    * - ``lane_slice``
-     - 92.286 x 138.240
-     - 12,758
-     - slice_route_5
+     - 93.204 x 139.320
+     - 12,985
+     - release_7
 
 Coordinates below are in um from the die's lower left corner. The core
 starts 0.54 um inside every edge of the die, which leaves one row pair for
-pin access. From south to north, the top has three parts (run release_2):
+pin access. From south to north, the top has three parts (run release_7):
 
 * a band of rows from y 0.54 to 3.79 that holds the lane ports' buffers,
-* the slice row from y 3.8 to 142.0, with slices 0 to 7 from west to east in
-  lane order, all in R0, and channels of 9.906 to 9.954 um between them.
+* the slice row from y 3.8 to 143.1, with slices 0 to 7 from west to east in
+  lane order, all in R0, and channels of 9.948 um between them.
   The channels are kept free of cells and carry top-level wires only,
-* the north strip from y 142.0 to 210.6 (68.57 um high). Next to the slices
+* the north strip from y 143.1 to 210.6 (67.49 um high). Next to the slices
   it holds a band of rows for the spatial transform and the element and beam
   bus registers, which are centred on the boundary of slices 3 and 4. The
   logger SRAMs stand against the north edge, element k's SRAM above slice k.
 
-The delay-line column lies east of slice 7, from x 808.5 to the core's edge
-at 907.6. Its three 256x128 SRAMs stand upright at its foot (y 3.8 to 87.8),
+The delay-line column lies east of slice 7, from x 815.8 to the core's edge
+at 914.9. Its three 256x128 SRAMs stand upright at its foot (y 3.8 to 87.8),
 each with a 16 um channel to its west, and their pins face west towards the
 combiner. The logger SRAMs of slices 0 to 3 are mirrored (MY) and those of
 slices 4 to 7 are not (R0), so that their pins face the transform. No SRAM is
 turned by 90 degrees.
 
-.. list-table:: Macros of the top, in um from the die's lower left corner (run release_2)
+.. list-table:: Macros of the top, in um from the die's lower left corner (run release_7)
    :header-rows: 1
 
    * - Instance
@@ -91,97 +76,97 @@ turned by 90 degrees.
    * - ``u_slice0``
      - ``lane_slice``
      - R0
-     - 0.6 to 92.9
-     - 3.8 to 142.0
+     - 0.6 to 93.8
+     - 3.8 to 143.1
    * - ``u_slice1``
      - ``lane_slice``
      - R0
-     - 102.8 to 195.1
-     - 3.8 to 142.0
+     - 103.7 to 196.9
+     - 3.8 to 143.1
    * - ``u_slice2``
      - ``lane_slice``
      - R0
-     - 205.0 to 297.3
-     - 3.8 to 142.0
+     - 206.9 to 300.1
+     - 3.8 to 143.1
    * - ``u_slice3``
      - ``lane_slice``
      - R0
-     - 307.2 to 399.5
-     - 3.8 to 142.0
+     - 310.0 to 403.2
+     - 3.8 to 143.1
    * - ``u_slice4``
      - ``lane_slice``
      - R0
-     - 409.5 to 501.8
-     - 3.8 to 142.0
+     - 413.2 to 506.4
+     - 3.8 to 143.1
    * - ``u_slice5``
      - ``lane_slice``
      - R0
-     - 511.7 to 604.0
-     - 3.8 to 142.0
+     - 516.3 to 609.5
+     - 3.8 to 143.1
    * - ``u_slice6``
      - ``lane_slice``
      - R0
-     - 614.0 to 706.3
-     - 3.8 to 142.0
+     - 619.5 to 712.7
+     - 3.8 to 143.1
    * - ``u_slice7``
      - ``lane_slice``
      - R0
-     - 716.2 to 808.5
-     - 3.8 to 142.0
+     - 722.6 to 815.8
+     - 3.8 to 143.1
    * - ``u_iq_logger.g_memory[0].u_sram.u_mem``
      - ``fakeram_256x64``
      - MY
-     - 38.3 to 55.0
+     - 38.8 to 55.5
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[1].u_sram.u_mem``
      - ``fakeram_256x64``
      - MY
-     - 140.6 to 157.3
+     - 142.0 to 158.7
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[2].u_sram.u_mem``
      - ``fakeram_256x64``
      - MY
-     - 242.9 to 259.6
+     - 245.2 to 261.9
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[3].u_sram.u_mem``
      - ``fakeram_256x64``
      - MY
-     - 345.2 to 361.9
+     - 348.4 to 365.1
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[4].u_sram.u_mem``
      - ``fakeram_256x64``
      - R0
-     - 447.5 to 464.2
+     - 451.6 to 468.3
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[5].u_sram.u_mem``
      - ``fakeram_256x64``
      - R0
-     - 549.8 to 566.5
+     - 554.8 to 571.5
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[6].u_sram.u_mem``
      - ``fakeram_256x64``
      - R0
-     - 652.0 to 668.8
+     - 658.0 to 674.7
      - 168.6 to 210.6
    * - ``u_iq_logger.g_memory[7].u_sram.u_mem``
      - ``fakeram_256x64``
      - R0
-     - 754.3 to 771.0
+     - 761.2 to 777.9
      - 168.6 to 210.6
    * - ``g_delay_line[0].u_delay_line.u_memory.u_mem``
      - ``fakeram_256x128``
      - R0
-     - 824.8 to 841.5
+     - 832.2 to 848.9
      - 3.8 to 87.8
    * - ``g_delay_line[1].u_delay_line.u_memory.u_mem``
      - ``fakeram_256x128``
      - R0
-     - 857.5 to 874.3
+     - 864.9 to 881.6
      - 3.8 to 87.8
    * - ``g_delay_line[2].u_delay_line.u_memory.u_mem``
      - ``fakeram_256x128``
      - R0
-     - 890.3 to 907.0
+     - 897.6 to 914.3
      - 3.8 to 87.8
 
 The top routes signals on every layer up to M7, and the top's bus and clock
@@ -196,7 +181,7 @@ and west edges. Each pin is 0.024 um wide and reaches 0.192 um into the die
 from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
 ``rx_rstN_n`` between the two halves of the word.
 
-.. list-table:: Lane pins of the top, x of the pin centres in um (run release_2)
+.. list-table:: Lane pins of the top, x of the pin centres in um (run release_7)
    :header-rows: 1
 
    * - Lane
@@ -206,46 +191,46 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
      - ``rx_rstN_n``
    * - 0
      - south, M5
-     - 24.7 to 68.7
-     - 45.7
-     - 47.8
+     - 24.9 to 69.4
+     - 46.1
+     - 48.3
    * - 1
      - south, M5
-     - 126.9 to 170.9
-     - 147.9
-     - 150.0
+     - 128.1 to 172.6
+     - 149.3
+     - 151.4
    * - 2
      - south, M5
-     - 229.1 to 273.2
-     - 250.1
-     - 252.2
+     - 231.2 to 275.7
+     - 252.4
+     - 254.6
    * - 3
      - south, M5
-     - 331.4 to 375.4
-     - 352.3
-     - 354.4
+     - 334.4 to 378.9
+     - 355.6
+     - 357.7
    * - 4
      - south, M5
-     - 433.6 to 477.7
-     - 454.6
-     - 456.7
+     - 437.5 to 482.0
+     - 458.7
+     - 460.9
    * - 5
      - south, M5
-     - 535.8 to 579.9
-     - 556.8
-     - 558.9
+     - 540.7 to 585.2
+     - 561.9
+     - 564.0
    * - 6
      - south, M5
-     - 638.1 to 682.1
-     - 659.1
-     - 661.2
+     - 643.8 to 688.3
+     - 665.1
+     - 667.2
    * - 7
      - south, M5
-     - 740.3 to 784.4
-     - 761.3
-     - 763.4
+     - 747.0 to 791.5
+     - 768.2
+     - 770.3
 
-.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run release_2)
+.. list-table:: Other signal pins of the top, position along the edge in um (x on the north and south edges, y on the east and west edges) (run release_7)
    :header-rows: 1
 
    * - Port
@@ -257,96 +242,96 @@ from its edge. Each lane's pins sit under its own slice, with ``rx_clkN`` and
      - output
      - north
      - M5
-     - 274.1
+     - 276.4
    * - ``log_ready``
      - input
      - north
      - M5
-     - 277.6
+     - 279.9
    * - ``log_data[63:0]``
      - output
      - north
      - M5
-     - 281.1 to 497.7
+     - 283.3 to 501.8
    * - ``core_rst_n``
      - input
      - north
      - M5
-     - 403.7
+     - 407.3
    * - ``core_clk``
      - input
      - north
      - M5
-     - 405.7
+     - 409.4
    * - ``rpt_valid``
      - output
      - north
      - M5
-     - 565.1
+     - 569.7
    * - ``rpt_ready``
      - input
      - north
      - M5
-     - 569.2
+     - 573.9
    * - ``rpt_data[63:0]``
      - output
      - north
      - M5
-     - 573.4 to 833.4
+     - 578.0 to 840.2
    * - ``ring_out_valid``
      - output
      - east
      - M4
-     - 144.2
+     - 145.2
    * - ``ring_out_data[7:0]``
      - output
      - east
      - M4
-     - 146.4 to 162.3
+     - 147.5 to 163.1
    * - ``ring_clk``
      - input
      - west
      - M4
-     - 144.0
+     - 145.0
    * - ``ring_rst_n``
      - input
      - west
      - M4
-     - 145.8
+     - 146.8
    * - ``ring_in_valid``
      - input
      - west
      - M4
-     - 147.7
+     - 148.7
    * - ``ring_in_data[7:0]``
      - input
      - west
      - M4
-     - 149.5 to 162.5
+     - 150.5 to 163.3
    * - ``test_mode``
      - input
      - west
      - M4
-     - 164.2
+     - 165.0
    * - ``scan_en``
      - input
      - west
      - M4
-     - 165.8
+     - 166.5
    * - ``scan_in[12:0]``
      - input
      - west
      - M4
-     - 167.3 to 186.0
+     - 168.0 to 186.3
    * - ``scan_out[12:0]``
      - output
      - west
      - M4
-     - 187.5 to 206.1
+     - 187.8 to 206.2
 
 ``core_clk`` and ``core_rst_n`` stand on the north edge above the boundary of
-slices 3 and 4, where the core clock tree starts, at x 405.7 and 403.7
-(run release_2). Bring ``core_clk`` to that
+slices 3 and 4, where the core clock tree starts, at x 409.4 and 407.3
+(run release_7). Bring ``core_clk`` to that
 point. The log stream leaves over the middle of the slice row and the report
 stream over its eastern part. The ring enters on the west edge level with the
 strip and leaves on the east edge above the delay-line column. The test ports
@@ -370,7 +355,7 @@ top's layout.
      - input
      - north
      - M5
-     - 5.1
+     - 5.2
    * - ``scan_en``
      - input
      - north
@@ -380,102 +365,102 @@ top's layout.
      - input
      - north
      - M5
-     - 7.4 to 12.9
+     - 7.5 to 13.1
    * - ``elem_bus[26:0]``
      - output
      - north
      - M5
-     - 14.0 to 42.8
+     - 14.2 to 43.3
    * - ``lane_up``
      - output
      - north
      - M5
-     - 43.9
+     - 44.4
    * - ``lane_mf_seen``
      - output
      - north
      - M5
-     - 45.0
+     - 45.5
    * - ``core_clk``
      - input
      - north
      - M5
-     - 46.1
+     - 46.6
    * - ``core_rst_n``
      - input
      - north
      - M5
-     - 47.2
+     - 47.7
    * - ``mf_sync``
      - input
      - north
      - M5
-     - 48.3
+     - 48.8
    * - ``lane_release``
      - input
      - north
      - M5
-     - 49.5
+     - 50.0
    * - ``window_open``
      - input
      - north
      - M5
-     - 50.6
+     - 51.1
    * - ``beam_bus[26:0]``
      - input
      - north
      - M5
-     - 51.7 to 80.5
+     - 52.2 to 81.3
    * - ``scan_out[5:0]``
      - output
      - north
      - M5
-     - 81.6 to 87.1
+     - 82.4 to 88.0
    * - ``ring_out_valid``
      - output
      - east
      - M4
-     - 111.9
+     - 112.8
    * - ``ring_out_data[7:0]``
      - output
      - east
      - M4
-     - 114.5 to 132.8
+     - 115.4 to 133.8
    * - ``lane_word[19:0]``
      - input
      - south
      - M5
-     - 24.1 to 68.2
+     - 24.3 to 68.8
    * - ``rx_clk``
      - input
      - south
      - M5
-     - 45.1
+     - 45.6
    * - ``rx_rst_n``
      - input
      - south
      - M5
-     - 47.2
+     - 47.7
    * - ``ring_clk``
      - input
      - west
      - M4
-     - 111.7
+     - 112.5
    * - ``ring_rst_n``
      - input
      - west
      - M4
-     - 113.8
+     - 114.7
    * - ``ring_in_valid``
      - input
      - west
      - M4
-     - 115.9
+     - 116.8
    * - ``ring_in_data[7:0]``
      - input
      - west
      - M4
-     - 118.1 to 133.0
+     - 119.0 to 134.1
 
 Clocks
 ------
@@ -514,7 +499,7 @@ arrival is the one that the port budgets count from (see Port budgets). It
 lies midway between the early and the late arrival and is taken over the
 top's own registers.
 
-.. list-table:: Clock insertion (run release_2)
+.. list-table:: Clock insertion (run release_7)
    :header-rows: 1
 
    * - Port
@@ -523,20 +508,20 @@ top's own registers.
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``core_clk``
-     - 5,556 in the top, 5,797 in each slice
-     - 499.3 to 591.5 ps (skew 92.3 ps)
-     - 481.5 ps
-     - 354.7 ps
+     - 5,562 in the top, 5,799 in each slice
+     - 501.2 to 589.1 ps (skew 87.9 ps)
+     - 485.2 ps
+     - 359.4 ps
    * - ``rx_clkN``
      - 1,077 in slice N
-     - 120.0 to 143.8 ps
+     - 126.2 to 138.6 ps
      - none in the top (the budgets count from the pin)
      - none in the top
    * - ``ring_clk``
      - 65 in the top, 63 in each slice
-     - 155.3 to 727.8 ps
-     - 678.4 ps
-     - 471.5 ps
+     - 170.5 to 853.1 ps
+     - 796.0 ps
+     - 549.9 ps
 
 Balance your tree to the mean arrival. The registers on your side of the
 stream and ring paths should see the clock edge at the port's edge plus the
@@ -548,14 +533,14 @@ slices and the top, and ``rx_clk`` to 350 ps and 80 ps.
 
 ``core_clk`` runs from its port through a buffered H-tree with equal
 branches to a tap at each slice's ``core_clk`` pin and to local taps in the
-strip. Each slice's own tree then adds 221.9 to 247.3 ps at SS (slice alone,
-run slice_route_5). ``rx_clkN`` goes from its port on the south edge to slice
+strip. Each slice's own tree then adds 225.8 to 252.2 ps at SS to its 5,799
+core registers (slice alone). ``rx_clkN`` goes from its port on the south edge to slice
 N's pin just above it. ``ring_clk`` drives the top's ring registers and,
 through a spine of repeaters along the row, each slice's ``ring_clk`` pin, so
 its arrival grows from slice 0 to slice 7. No insertion or skew limit applies
 to ``ring_clk``.
 
-.. list-table:: Arrival at the slices' clock pins, late, in ps (run release_2)
+.. list-table:: Arrival at the slices' clock pins, late, in ps (run release_7)
    :header-rows: 1
 
    * - Slice
@@ -564,45 +549,45 @@ to ``ring_clk``.
      - ``rx_clkN`` at the slice's flops, SS
      - ``ring_clk`` SS / FF
    * - 0
-     - 319.6 / 247.6
-     - 12.8 / 6.2
-     - 120.0 to 143.5
-     - 80.5 / 51.4
+     - 332.3 / 256.7
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 84.2 / 55.4
    * - 1
-     - 320.3 / 247.9
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 162.3 / 115.0
+     - 337.0 / 260.7
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 170.3 / 122.4
    * - 2
-     - 315.5 / 243.1
-     - 12.8 / 6.2
-     - 120.0 to 143.5
-     - 228.0 / 163.1
+     - 329.1 / 254.7
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 234.3 / 168.0
    * - 3
-     - 314.5 / 242.2
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 295.5 / 212.4
+     - 324.1 / 249.5
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 300.0 / 215.3
    * - 4
-     - 320.7 / 248.2
-     - 13.0 / 6.4
-     - 120.3 to 143.8
-     - 358.5 / 257.8
+     - 325.7 / 251.6
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 369.9 / 266.3
    * - 5
-     - 320.7 / 247.9
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 422.1 / 303.9
+     - 325.7 / 251.1
+     - 14.1 / 6.7
+     - 126.2 to 138.2
+     - 436.9 / 313.6
    * - 6
-     - 314.4 / 240.9
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 487.1 / 351.0
+     - 323.8 / 249.2
+     - 14.4 / 7.0
+     - 126.5 to 138.6
+     - 498.9 / 357.1
    * - 7
-     - 314.3 / 240.6
-     - 12.7 / 6.2
-     - 120.0 to 143.5
-     - 545.6 / 394.4
+     - 325.2 / 249.5
+     - 14.1 / 6.8
+     - 126.2 to 138.3
+     - 559.9 / 401.9
 
 Port budgets
 ------------
@@ -713,7 +698,7 @@ pitch) and M7 straps (0.544 um wide at a 10.8 um pitch) over the whole block.
 Only the M7 straps are pins. Each slice's M5 straps join the M6 straps above
 them, and each SRAM's M4 pins join the M5 straps above them.
 
-.. list-table:: Supply pins of the top, vertical straps in um (run release_2)
+.. list-table:: Supply pins of the top, vertical straps in um (run release_7)
    :header-rows: 1
 
    * - Net
@@ -725,17 +710,17 @@ them, and each SRAM's M4 pins join the M5 straps above them.
      - Extent, y
    * - ``VDD``
      - M7
-     - 84
+     - 85
      - 0.544
      - 10.80
-     - 2.18 to 898.58
+     - 2.18 to 909.38
      - 0.53 to 210.61
    * - ``VSS``
      - M7
-     - 84
+     - 85
      - 0.544
      - 10.80
-     - 1.54 to 897.94
+     - 1.54 to 908.74
      - 0.53 to 210.61
 
 Connect your grid to the M7 straps from above. The block's static drop
@@ -752,20 +737,20 @@ The drop analysis runs at TT on the power of the bench's sustained workload.
 
    * - Figure
      - Limit
-     - Slice (slice_route_5)
-     - Top with its slices (release_2)
+     - Slice (release_7)
+     - Top with its slices (release_7)
    * - Drop on ``VDD``
      - 0.5% slice, 1.5% top
-     - 0.38%
-     - 1.25%, 8.75 mV in slice 5 at (558.6, 72.9)
+     - 0.35%, 2.44 mV at (68.9, 45.6)
+     - 1.35%, 9.47 mV in slice 6 at (666.4, 73.5)
    * - Drop on ``VSS``
      - 0.5% slice, 1.5% top
-     - 0.35%
-     - 1.33%, 9.30 mV in slice 7 at (762.9, 72.9)
+     - 0.47%, 3.26 mV at (68.9, 45.9)
+     - 1.34%, 9.37 mV in slice 4 at (462.3, 73.5)
    * - Power on the workload, TT
      -
-     - 15.69 mW
-     - 170.4 mW, the SRAMs at their Liberty power
+     - 15.72 mW
+     - 170.6 mW, the SRAMs at their Liberty power
 
 For the drop analysis the specification assumes that each 256x64 SRAM draws
 at least 2 mW and each 256x128 at least 4 mW.
@@ -908,12 +893,12 @@ holds the flops of one clock, and each slice's rx chain stays a chain of its
 own. Core chain c (``scan_in[8 + c]``) runs through core chain c of slices 0
 to 7 and then through a quarter of the top's own core flops, and the ring
 chain runs through the slices' ring chains and then the top's ring flops.
-Within a slice the chains hold 1,447, 1,448, 1,448 and 1,448 core flops,
-1,073 rx flops and 59 ring flops (run slice_route_5). The scan ports
+Within a slice the chains hold 1,448, 1,448, 1,448 and 1,449 core flops,
+1,073 rx flops and 59 ring flops. The scan ports
 (``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``) are on
 the west edge.
 
-.. list-table:: Scan chains of the top (run release_2)
+.. list-table:: Scan chains of the top (run release_7)
    :header-rows: 1
 
    * - Input
@@ -973,27 +958,27 @@ the west edge.
    * - ``scan_in[8]``
      - ``scan_out[8]``
      - 8 (``u_slice0`` to ``u_slice7``)
-     - 1388
-     - 12964
+     - 1390
+     - 12974
      - no
    * - ``scan_in[9]``
      - ``scan_out[9]``
      - 8 (``u_slice0`` to ``u_slice7``)
-     - 1388
-     - 12972
+     - 1390
+     - 12974
      - no
    * - ``scan_in[10]``
      - ``scan_out[10]``
      - 8 (``u_slice0`` to ``u_slice7``)
-     - 1388
-     - 12972
-     - no
+     - 1389
+     - 12973
+     - yes
    * - ``scan_in[11]``
      - ``scan_out[11]``
      - 8 (``u_slice0`` to ``u_slice7``)
-     - 1388
-     - 12972
-     - no
+     - 1389
+     - 12981
+     - yes
    * - ``scan_in[12]``
      - ``scan_out[12]``
      - 8 (``u_slice0`` to ``u_slice7``)
@@ -1001,9 +986,9 @@ the west edge.
      - 533
      - yes
 
-The top holds 60,997 flops in its 13 chains, and the longest chain has
-12,972, so one load takes 12,972 shift cycles, 129.7 us at 100 MHz
-(run release_2).
+The top holds 61,019 flops in its 13 chains, and the longest chain has
+12,981, so one load takes 12,981 shift cycles, 129.8 us at 100 MHz
+(run release_7).
 
 To shift:
 
@@ -1025,21 +1010,34 @@ timing for capture cycles.
 What was not checked
 --------------------
 
-Both levels pass sign-off in runs release_2 and release_3: the slice in
-28 checks and the top in 29. The top's setup (+16.6 ps at SS) and several paths into the
-SRAMs rest on the SRAMs' typical-only views and are estimates.
+Both levels pass sign-off in run release_7: the slice in 27 checks and the
+top in 29, with setup +28.8 ps at SS and hold +8.9 ps at FF at the top
+(with its slices as timing views), and setup +5.7 ps at SS and hold +7.2 ps
+at FF in the slice. Paths into or out of the SRAMs rest on the SRAMs'
+typical-only views, and their figures are estimates (below).
 
 Flat timing of the slices and the top passes in both modes at SS and FF on
-release_2 (func setup +0.7 ps at SS inside the slices, as in the slice
-alone; ``rpt_ready`` into the report stream's skid register +42.4 ps at SS).
-The port budgets count from the register nearest the mean clock arrival,
-and that mean lies later over every register of the flat design than over
-the top's own registers; on release_2 this costs ``rpt_ready`` 12.1 ps in
-flat timing against the top alone (+54.5 ps). The budgets that this guide gives
-count from the top's own registers, as sign-off counts them.
+release_7: in functional mode setup +5.7 ps at SS and hold +7.2 ps at FF,
+both inside the slices as in the slice alone; in shift mode setup
++375.2 ps at SS and hold +9.1 ps at FF. The port budgets count from the
+register nearest the clock's mean arrival. For ``ring_clk``, that mean lies
+earlier over every register of the flat design than over the top's own
+registers (302.5 ps against 514.0 ps at FF, and 424.7 ps against 742.9 ps
+at SS, on the database of release_7's first timing round on the routed
+top, where the top's timing with the slices as views saw 73 ring
+registers; the 65 of the clock insertion table lie later still), because the slices' 504 ring registers take the clock from the spine
+well before the top's ring node does. A path from a ring input therefore
+has 232.6 ps (FF) and 355.7 ps (SS) less hold slack in flat timing than in
+the top alone. The top's last timing round delays each ring input by a
+chain of 3 to 10 ``BUFx2`` at its port buffer until its hold slack in the
+top alone is at least 260 ps at FF and 385 ps at SS, so that the ring
+inputs meet hold against either reference. In a probe of flat timing at
+FF on release_7's final database, with the parasitics of the flow's final
+report, the worst path from a ring input had +41.3 ps. The budgets that this guide gives count from the
+top's own registers, as sign-off counts them.
 
-The project's own figures on release_2 miss one target: the top's
-utilization over the north strip and the delay-line column, 21.7% against
+The project's own figures on release_7 miss one target: the top's
+utilization over the north strip and the delay-line column, 21.8% against
 53%, which is out of reach by the derivation in the Peacock-BAE design
 plan, section Sizes.
 
@@ -1058,12 +1056,13 @@ The sign-off of both levels does not cover:
   limit.
 
 Scan shift passed through all 13 chains of the top with its slices on
-release_2 (60,997 flops, 65,756 cycles). Idle power of the top on
-release_2: 21.047 of 149.641 mW of standard-cell power, 14.1% of full
-load (limit 15%). The hand-off views of both levels were written from
-release_2 (``make views``). Clock insertion was measured at SS for the
-slices' flops, while at FF only the mean arrival at the top's registers and
-the arrival at the slices' pins were measured. The insertion figures leave
+release_7 (61,019 flops, 65,801 cycles). Idle power of the top on
+release_7: 21.365 of 149.732 mW of standard-cell power, 14.3% of full load
+(limit 15%); of the slice alone, 1.980 of 16.607 mW, 11.9%. The hand-off
+views of both levels were written from release_7's databases (``make
+views``). Clock insertion was measured at SS for the slices' flops, while
+at FF only the mean arrival at the top's registers and the arrival at the
+slices' pins were measured. The insertion figures leave
 out the SRAMs' clock pins. Three local clock-tap buffers of the top
 (``clock_local_0`` to ``clock_local_2``) drive no load and still switch.
 
@@ -1071,9 +1070,9 @@ The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical-only
 timing and power model, so these figures are estimates:
 
 * every setup and hold figure on a path into or out of an SRAM, at SS and at
-  FF. The worst hold path of release_2, +9.0 ps at FF into a logger SRAM's
-  data pins, is one of them; its worst setup path (+16.6 ps at SS, inside
-  the combiner) is not.
+  FF. The top's worst hold slack in release_7 is +8.9 ps at FF and its
+  worst setup slack +28.8 ps at SS; which of the two paths ends at an SRAM
+  was not read for this guide.
 * the SRAMs' share of the power on the workload and of the static drop.
   Their Liberty power on the workload is about 0.14 mW each, so the top's
   sign-off configuration adds the difference to 2 mW (256x64) and 4 mW
@@ -1083,25 +1082,31 @@ timing and power model, so these figures are estimates:
 Sources of the figures
 ----------------------
 
-Figures of the top come from release_2, which rebuilt the top's last
-timing round on the build of release_1, the build of both levels from an
-empty build folder (slice views and layout of the same build, whose slice
-repeats the sign-off figures of slice_route_5). Figures of the slice come from
-slice_route_5 (slice flow of commit 401a9c7). Sign-off results, power,
-drop and timing come from the whole sign-off runs of release_2, recorded in
-the run record Release 1.1 build and in the README's section Targets and
-results.
+Every figure of this guide belongs to run release_7 (run record Both levels
+built again with the ring inputs delayed for flat timing), which built both
+levels from an empty build folder at commit 5e2a64d. Sign-off results,
+power, drop, flat timing, scan shift and idle power come from its runs of
+both levels, recorded in its run record and in the README's section Targets
+and results. The tables were measured on its databases as the same make
+command built them again at commit 7644e74, whose stage inputs are those of
+commit 5e2a64d; that build repeated release_7's figures where they were
+read (run record, section Second build): the slice's routed database
+(``build/lane_slice/results/asap7/lane_slice/base/6_final.odb``), the
+top's final database
+(``build/peacock_bae/results/asap7/peacock_bae/eco_final/6_final.odb``)
+and sign-off's parasitics of the top at SS and FF.
 
 The other tables were generated or measured for this guide:
 
 * The macro, pin, supply and chain tables were generated by
-  ``scripts/integration/layout_tables.tcl`` from the routed databases of
-  slice_route_5 and release_2.
+  ``scripts/integration/layout_tables.tcl`` from the two databases.
 * The clock insertion tables come from ``scripts/figures/clock.tcl`` (late
-  arrivals at SS, with sign-off's SS parasitics of release_2) and from
+  arrivals at SS; the slice with its own extraction, the top with
+  sign-off's SS parasitics) and from
   ``scripts/integration/clock_reference.tcl`` (mean arrivals and pin
-  arrivals at SS and FF, with sign-off's SS and FF parasitics of
-  release_2).
+  arrivals at SS and FF, with sign-off's SS and FF parasitics).
+* The drop figures with their places come from the ``ir`` reports of the
+  sign-off runs of both levels.
 
 To generate the tables again, run from the project's root. The slice goes
 first, because the top's chain lengths include the slices'. INTEGRATION_NOTE

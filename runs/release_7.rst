@@ -165,3 +165,31 @@ HOME and an empty build folder, passed all three parts in 975 s. ``make figures-
 list and failed on its missed skew, unfinished log and unmeasured figure,
 as it must; the other fault targets were not run in this session. Shift-mode flat timing was not run on release_6,
 so only release_7's shift figures exist for these sources.
+
+Second build
+------------
+
+The build folder of this run was not kept. For the integration guide's
+tables, the same ``make -k -j4 NUM_CORES=8 SIGNOFF_JOBS.peacock_bae=12
+signoff views`` (without ``SIGNOFF_RECORD``) ran again from an empty build
+folder at commit 7644e74, whose stage inputs are those of commit 5e2a64d.
+Stage times in s with 8 threads (other parts of the make ran beside the
+stages)::
+
+    lane_slice   synth 191, floorplan 81, place 333, cts 130, route 1,760,
+                 finish 158, abstract 124
+    peacock_bae  synth 171, floorplan 77, place 291, cts 501, grt 357,
+                 eco_fix 7,214, eco_post 4,157, eco_final 2,886
+
+It repeated this run's figures where they were read: the slice's routed
+wire (227,832 um), its whole sign-off (SIGNOFF PASS, 28 checks with the
+record compared; setup +5.657 ps, hold +7.232 ps, 15.72 mW, coverage
+98.9% and 98.3%, mutants 26 of 30 and 20 of 20) and its clock figures
+(core_clk 225.8 to 252.2 ps, skew 26.4 ps; rx_clk 112.1 to 124.1 ps); the
+top's eco_fix (setup -65.98 ps, hold +10.65 ps on the global route) and
+eco_final (-26.81 / -1.57 ps on the extracted wires, +40.72 / +10.00 ps
+before routing, 1,601 violations in the first pass); and the top's drop
+(1.35% on VDD, 1.34% on VSS). The layout tables of the top's placed and
+final databases are the same. The top's whole sign-off of this build was
+still running when the guide's tables were committed, so its verdict and
+timing figures are not part of this record.

@@ -211,9 +211,7 @@ of this README come from run release_7 at commit 5e2a64d; the commit that
 declares the release changes only records, documents and the pending list.
 
 Open: listed in signoff/pending, the top's utilization (21.8% against 53%,
-out of reach at the slices' outline). The integration guide's sections
-still give release 1.2's outline and figures; it names release 1.4's
-views and outline at its start. The weaknesses are listed above and
+out of reach at the slices' outline). The weaknesses are listed above and
 in the design review (Known weaknesses outside the table, Surviving
 mutants); the testbench's twelve runs took 75 s in release_7's bench
 check, over sign-off's 40 s.
